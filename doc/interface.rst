@@ -51,7 +51,7 @@ An event with ``ev_in_cfg`` low is a level event. Level events form reads:
 
 The query index of an event is its place in the read, starting at 0 for the start event.
 
-A read is **mapped** by this instance when the enable bit was set at the read's start event and the read has at least six level events. A read that is not mapped produces no anchor queue items, no merge table entry and no local result. Reads of fewer than six events are therefore not mapped by any instance.
+A read is **mapped** by this instance when the enable bit was set at the read's start event and the read has at least six level events. A read that is not mapped produces no anchor queue items, no merge table entry and no local result. Reads of fewer than six events are therefore not mapped by any instance. The enable bit decides only which reads are mapped, and the merge unit and the link work whatever its value.
 
 Configuration packets
 ---------------------
@@ -87,17 +87,17 @@ Registers
 
 Every register resets to zero. A register write takes effect for every event after its data word.
 
-===========  ===================  ==================================================================
-Address      Register             Contents
-===========  ===================  ==================================================================
-0x00-0x0E    ``threshold[0..14]`` Bits 15:0, quantizer thresholds, unsigned
-0x10         ``weight``           Bits 15:0, seed weight w, score format (three fraction bits)
-0x11         ``coef``             Bits 11:0, linear gap coefficient, unsigned with eight fraction bits
-0x12         ``max_dist``         Bits 15:0, largest reference distance dy of a pair
-0x13         ``band``             Bits 15:0, largest gap g of a pair
-0x14         ``control``          Bit 0 enable, bit 1 row head
-other        none                 The write is ignored
-===========  ===================  ==================================================================
+===========  ======================  ====================================================================
+Address      Register                Contents
+===========  ======================  ====================================================================
+0x00-0x0E    ``threshold[0..14]``    Bits 15:0, quantizer thresholds, unsigned
+0x10         ``weight``              Bits 15:0, seed weight w, score format (three fraction bits)
+0x11         ``coef``                Bits 11:0, linear gap coefficient, unsigned with eight fraction bits
+0x12         ``max_dist``            Bits 15:0, largest reference distance dy of a pair
+0x13         ``band``                Bits 15:0, largest gap g of a pair
+0x14         ``control``             Bit 0 enable, bit 1 row head
+other        none                    The write is ignored
+===========  ======================  ====================================================================
 
 Index RAM entries
 ~~~~~~~~~~~~~~~~~
@@ -175,7 +175,7 @@ where the gap cost, in score units of 1/8, is zero for g = 0 and otherwise::
     log2g  = 256 * p + T[k] + (((T[k+1] - T[k]) * r) >> 8)     (eight fraction bits)
     cost   = ((coef * g) >> 5) + (log2g >> 6)
 
-So the linear term and half of log2(g) are each truncated to three fraction bits before they are added. The score of anchor i is::
+The table T holds 0, 22, 43, 63, 82, 100, 117, 134, 149, 164, 179, 193, 206, 219, 232, 244 and 256. The linear term and half of log2(g) are each truncated to three fraction bits before they are added. The score of anchor i is::
 
     f(i) = max(weight, max over counting pairs of sat(f(j) + pair(j, i)))
 
@@ -207,7 +207,7 @@ Ordinary instance (row head bit clear)
   * If no entry has the tag, the record passes unchanged.
 
 Row head (row head bit set)
-  The head sends its own filled entries east in read order, each as soon as it and every older entry have been sent, and frees them. It ignores ``mg_in_valid`` and returns no credits.
+  The head sends its own filled entries east in read order, each as soon as it and every older entry have been sent, and frees them. It ignores ``mg_in_valid`` and returns no credits. The row head bit may be changed only while the table is empty and no record is in flight.
 
 Flush
   A flush packet frees every entry of the table. It is legal only after the traffic has drained, that is, when every mapped read's result has been filled and no record is in flight. It releases entries whose records will never arrive, for example after the link contract below was broken.
@@ -226,4 +226,4 @@ The slice is in reset at a rising edge when ``rst_n`` was sampled low at the edg
 * In the first cycle after ``rst_n`` is first sampled low, the outputs still show their earlier state. From the second cycle on, ``ev_out_valid``, ``mg_out_valid`` and ``mg_in_credit`` are low, and no event or record is accepted.
 * An event or a record offered in the first cycle with ``rst_n`` high at the pin is ignored. The second cycle with ``rst_n`` high is the first accepting cycle.
 
-A read cut by reset is lost, and level events up to the next start event are only forwarded. The chip resets a row as a whole on one net released in one cycle, so both ends of every link restart together with a credit counter of 4. A reset of one instance alone loses the records and credits held at its links, so its neighbours must be reset with it.
+A read cut by reset is lost, and level events up to the next start event are only forwarded. A configuration word that arrives in the last eight cycles before ``rst_n`` goes low may or may not complete its RAM write. The chip resets a row as a whole on one net released in one cycle, so both ends of every link restart together with a credit counter of 4. A reset of one instance alone loses the records and credits held at its links, so its neighbours must be reset with it.

@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in it, by working concrete cases through it. A second review looked at the sorting, strand, window and merge rules, and writing the model turned up three more gaps. Every finding below is settled in ``doc/interface.rst`` or ``doc/plan.rst`` and in the model, and the last column names the bench run or check that covers it.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - f(i-2) is registered at T-2 and then goes through its pair term and a 15-input max tree at T-1: about 1,750 ps against about 1,000 ps at the slow corner.
+     - high
+     - Older candidates are compared pairwise a cycle earlier, f(i-2) is compared with each and a one-hot select picks the best. Every fresh score meets one add, compare and select a cycle.
+     - Placed timing on the score paths; window run (best predecessor at 1, 2, 3 and ``WINDOW_DEPTH``)
+   * - With three pair-term stages the 16-entry window has shifted three times, so f(i-14) to f(i-16) are gone. Read B's anchor (9, 5004) pairs with read A's (6, 5000).
+     - high
+     - The score store keeps ``WINDOW_DEPTH`` plus the pipeline depth, and pairs count only within one read.
+     - window run (``WINDOW_DEPTH`` and ``WINDOW_DEPTH`` + 1, back-to-back reads)
+   * - w 15.0, coef 0.25, f(j) 40.0, dx 10, dy 70: the pair term 10 - 17.95 is clamped to 0, so f(i) is 40.0.
+     - high
+     - The pair term is signed and only f(j) plus the pair term saturates. With the fixed-point rules f(i) is 257/8 = 32.125.
+     - chain run; ``test_review_example``
+   * - A broadcast write of w just after read A ends reaches the chainer while A's anchors are still queued, so instances score A differently. Disabling in mid-read is undefined.
+     - high
+     - The packer copies the parameters and the enable bit at the start event, and the start marker carries them.
+     - params run
+   * - Eight one-event reads fill an 8-entry table, and R9's untagged result lands in R10's entry. Skips at neighbours reorder records.
+     - high
+     - Reads under six events are never mapped. Entries are reserved at the closing event and results return with their index. The table has 32 entries and a flush packet.
+     - reads run (five and six events); every run asserts the table never fills; rowhead run
+   * - A lone reset loses buffered records and credits, and the neighbour's counter overruns. An event in the first cycle with ``rst_n`` high was lost.
+     - high
+     - Rows reset as a whole. The minimum reset is two cycles and the first accepting cycle is the second with ``rst_n`` high.
+     - reset run
+   * - Gate simulation starts the RAMs at all ones, so an unwritten bucket reads count 7 and a read without anchors scores w.
+     - medium
+     - All 1,024 bucket entries are written before enabling.
+     - Every run; gate simulations from all ones and from random values
+   * - West port registers arrive 63 ps after the mean, outside sign-off's bar for port registers, and the offset comes out of the 359 ps merge budget.
+     - medium
+     - Port registers on both edges arrive within 30 ps of the mean, balanced as a group.
+     - Sign-off clock check; latency and skew script on the routed layout
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Sorting by exact diagonal puts an anchor with dx > dy ahead of its predecessor, so no such pair ever chains.
+     - high
+     - The sorter keys on the diagonal group of 256, and inside a group anchors leave by query index.
+     - chain run (dx > dy and dx < dy in one group, a pair split across groups); ``test_sorter_groups_diagonals``
+   * - A read on the reverse strand sees falling positions and never chains.
+     - medium
+     - Positions on strand 1 count along the reverse strand, so they rise with the query index.
+     - chain run (reverse-strand read)
+   * - After 16 mapped reads the 4-bit read order repeats, and window entries of an old read match a new one.
+     - high
+     - The start marker empties the window.
+     - window run (a full wrap of the read order)
+   * - The 16-entry table bound counted the queue, sorter and chainer but not the lag of records along the row.
+     - high
+     - Records take at least three cycles an instance like events, so the lag does not grow along the row. The table has 32 entries, derived in the plan.
+     - Every run asserts the table never fills; rowhead run (credits after 16 cycles)
+   * - A flush cannot tell a lost record from one still on its way.
+     - medium
+     - A merge frees the matching entry and every older one, and a flush is legal only after the traffic has drained.
+     - merge run (missing west record); rowhead run (flush after drain)
+
+Found while writing the model
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A row head that is disabled in mid-read holds the result of a read it mapped. Nothing said whether the enable bit also stops the merge unit, so the row could lose that record.
+     - medium
+     - The enable bit only decides which reads are mapped. The merge unit and the link run whatever its value.
+     - params run
+   * - The row head bit written while records sit in the west buffer leaves them neither sent nor credited.
+     - low
+     - The row head bit is changed only while the table is empty and no record is in flight.
+     - rowhead run (mode changes after drain)
+   * - A configuration word in the last cycles before reset may or may not complete its RAM write, depending on where reset meets the pipeline.
+     - low
+     - The outcome is left open, and the bench keeps configuration words out of the eight cycles before a reset.
+     - reset run (asserted by the case generator)

@@ -1,0 +1,196 @@
+Mapper slice design plan
+========================
+
+The mapper slice is the macro that a nanopore sequencing accelerator arrays 64 times, in four rows of 16. Each instance holds one shard of the reference index. Every event of every read passes through every instance of a row on a stream that enters on the west edge and leaves on the east edge three cycles later. Each instance seeds the read from the events, looks the seeds up in its shard, chains the hits and, when the read ends, merges its best chain into the record that travels east along the row on a credit-based link.
+
+The block is hardened flat as ``mapper_slice`` on ASAP7 at 900 MHz. What the ports show, and every rule that decides a record, is in ``doc/interface.rst``. This document explains how the block is built and why it is sized the way it is.
+
+Data flow
+---------
+
+An event is registered at the west edge, in the middle band and at the east edge, so ``ev_out_*`` repeats ``ev_in_*`` exactly three cycles later. Nothing on that path depends on the rest of the slice. Beside it, the front end decodes configuration words and packs level events into seeds. Each seed is hashed to one of four banks, and the bank reads a bucket entry and then a position row. Matching lanes become hits, which enter the anchor queue together with the read's start and end markers. The queue feeds the diagonal sorter one item a cycle, the sorter feeds the chainer, and the chainer hands the read's best anchor to the merge table when the end marker arrives. The merge unit combines the table with the records arriving on ``mg_in_*`` and sends records east on ``mg_out_*``.
+
+Nothing after the queue can stall. The queue absorbs bursts of hits, and when it cannot take all hits of a seed it drops them whole, so the model can reproduce every drop from the cycles at which seeds arrive.
+
+Units
+-----
+
+Event path
+  Three registers deep on every bit, with no enable. ``ev_in_*`` and ``ev_out_*`` are mirror pairs, so a row is wired straight across the channels.
+
+Configuration decoder
+  Decodes packets of configuration words (header, then 0, 1 or 4 data words) for the strapped ``inst_id`` or broadcast. It writes the registers, writes the bucket and position RAMs in the event's own RAM slot, and pulses a flush to the merge unit. Level events may lie between the words of a packet.
+
+Seed packer
+  Quantizes each level against the fifteen thresholds (the count of thresholds at or below the level), keeps the last six codes of the open read and forms a 24-bit seed from query index 5 up to 65,535. At a read's start event it copies the enable bit and the chain parameters (weight, coef, max_dist, band). A read is mapped only when that copy of the enable bit is set and the read reaches six events, so its start marker leaves with its first seed.
+
+Hasher
+  ``h1 = s ^ (s >> 13)``, ``h2 = h1 * 0x5BD1E9``, ``h = h2 ^ (h2 >> 11)``, all modulo 2^24. Bits 23:22 pick the bank, 21:14 the bucket and 3:0 the check tag. Both steps are invertible, so distinct seeds never share a hash, and the model builds the index with the same function.
+
+Index banks
+  Each of the four banks has a 256x32 bucket RAM (``fakeram7_256x32``) and a 256x128 position RAM (``fakeram_256x128``). A bucket names a first lane and a count within one position row, and lanes past lane 3 are ignored. Every event owns one bucket slot and, a cycle later, one position slot in every bank, whether it carries a lookup, a configuration write or nothing. Reads and writes therefore never meet on a RAM port, and the lookup order equals the event order.
+
+Anchor queue
+  32 entries. It pops one item a cycle and then takes a seed's start marker, hits and end marker together. Hits enter only while the occupancy after the pop plus everything entering stays at 30 or below. The two slots that hits cannot use are kept for markers, which are never dropped, because markers of different reads enter at least six cycles apart.
+
+Diagonal sorter
+  A 16-entry insertion buffer keyed by (read order, kind, strand, diagonal group, query index), with the diagonal group ``(position - query index) >> 8``. It emits its smallest item in every cycle in which it is full or holds an end marker, and then takes the queue's item. Equal keys leave in arrival order. Grouping diagonals by 256, rather than sorting by the exact diagonal, lets a predecessor with dx > dy reach the chainer before its successor, which the exact key would prevent.
+
+Chainer
+  A start marker loads the read's parameters and empties the window. Each anchor is scored against up to ``WINDOW_DEPTH`` earlier anchors of the read, with the pair term and the gap cost of the interface specification. The pair term is signed and only ``f(j)`` plus the pair term saturates. The local result is the anchor with the highest score, the earliest on a tie.
+
+  Pair terms depend only on coordinates and are pipelined over about three stages from a copy of the window taken when the anchor enters. Scores come back later, so the score store keeps ``WINDOW_DEPTH`` entries plus the pipeline depth. A score that has just become final meets only one add, compare and select before it is registered again. Two cycles before the last stage the candidates ``f(j) + pair`` for j <= i-3 are formed and compared pairwise, one comparator a pair. One cycle before, ``f(i-2)`` plus its pair term is compared with each of them, and the pairwise results select the best older candidate one-hot. In the last stage ``f(i-1)`` plus its pair term is compared with that candidate. This last add, saturate, compare and select is the one-cycle loop of the design, and the newest anchor's coordinates fan out to every evaluator at the same time.
+
+  The log term of the gap cost uses the leading-one position of g, a 17-entry table indexed by the four bits below it and a linear correction from the next eight bits, after the coarse table look-up of Evaluation of Functions on Microcomputers: exp(x), section 3C. For every power of two the result is exact, and elsewhere it is within 0.01 of log2(g).
+
+Merge and configuration
+  The merge table holds 32 entries in read order. An entry is reserved with the read's tag at the event that closes a mapped read, filled when the chainer returns the result with the entry's index, and freed when the read's west record is merged (together with every older entry) or, at the row head, when the result is sent east. West records wait in a 4-entry buffer, and each freed buffer entry returns a credit.
+
+Pipeline
+--------
+
+The stages below follow the plan of the units. Their exact latencies are fixed by the RTL and will be filled in from simulation. No record depends on them, since every unit after the lookup sees the same event order and the queue is the only place where time decides an outcome.
+
+==============================  =========================  ==============
+Path                            Planned                    Measured
+==============================  =========================  ==============
+``ev_in`` to ``ev_out``         3 cycles, fixed            to be measured
+Event to queue entry (lookup)   about 10 cycles            to be measured
+Queue                           1 to 32 cycles             by occupancy
+Sorter                          1 to 16 cycles             by occupancy
+Chainer, item to result         about 6 cycles             to be measured
+Close to reservation            at most 6 cycles           to be measured
+``mg_in`` to ``mg_out``         3 cycles when not waiting  to be measured
+==============================  =========================  ==============
+
+Merge table bound
+~~~~~~~~~~~~~~~~~
+
+The table must never fill while the row keeps its link contract, so its size follows from the longest time an entry can live at the last instance of a row (instance 15).
+
+The local result of a read is ready at most 64 cycles after its closing event reaches an instance: about 10 cycles of lookup, then the end marker waits behind at most 31 items in the queue and 15 in the sorter (32 and 16 cycles), and then about 6 cycles in the chainer. The row head sends its own record at most 3 cycles after that, so the record leaves the head at most 67 cycles after the closing event left it.
+
+A record then moves east at three cycles an instance, exactly like the events, so its lag behind the closing event does not grow with the instance index. It grows only when the record waits for a local result, and every instance has its result within the same 64 cycles, so the lag stays at 67 cycles. A credit stall at the east end of the row holds the records of every instance at once, so it adds once and not once for each instance. The east end returns a credit within 16 cycles, and the credit takes about 3 cycles to reach the sender, so a record waits at most about 19 cycles for a credit. With 3 cycles to merge and send, an entry at instance 15 lives at most about 67 + 19 + 3 = 89 cycles.
+
+Mapped reads close at least six cycles apart, so at most floor(89 / 6) + 1 = 15 entries are live when the next read closes and needs its own, that is 16 entries at the bound. A 16-entry table would be exactly full there, with no margin for the pipeline estimates above or for records bunched behind a slow result. With 32 entries there are 16 to spare, which covers an entry lifetime of up to about 190 cycles. Every bench run asserts that the table never fills.
+
+Size
+----
+
+===================================  ============  ===========
+Unit                                 Cells         Flops
+===================================  ============  ===========
+Event path, seed packer, hasher      3,300         450
+Index bank logic (four)              3,000         600
+Anchor queue                         5,000         1,500
+Diagonal sorter                      3,500         750
+Chainer, ``WINDOW_DEPTH`` = 16       36,000        2,800
+Merge and configuration              3,800         1,500
+Total                                about 54,600  about 7,600
+===================================  ============  ===========
+
+The chainer grows by roughly 2,000 cells an evaluator and its pairwise comparators by the square of the depth, so ``WINDOW_DEPTH`` is set from the first synthesis count to come nearest 50,000 cells (about 14 on these estimates). Throughput does not depend on it.
+
+At the 50,000-cell target, with about 7,000 scan flops at 0.36 um2 and the other cells at about 0.08 um2, the standard cells take about 6,000 um2, and a tenth more for the clock tree and repair makes 6,600 um2. The SRAMs take 7,022 um2 (four position RAMs of 16.72 x 84 um and four bucket RAMs of 8.36 x 42 um). At 54% utilization, counting cells and macros over the core, the core is (6,600 + 7,022) / 0.54, about 25,200 um2. A rectangle 1.5 times as tall as it is wide then has a width of sqrt(25,200 / 1.5), so the core is about 129 um by 194 um. The outline is set again from the measured cell area at RTL freeze.
+
+Floorplan
+---------
+
+Data flows west to east, and every SRAM has its pins on one vertical edge (on M4), so each bank's two RAMs face a shared channel that holds the bank logic.
+
+==================  ============  ============  ==============================================================
+Region              x (um)        y (um)        Contents
+==================  ============  ============  ==============================================================
+North bank block    0 to 80       110 to 194    Banks 0 and 1
+Middle band         0 to 80       84 to 110     West port registers, seed packer, hasher, configuration decoder, middle event register
+South bank block    0 to 80       0 to 84       Banks 2 and 3, mirrored about x
+East logic          80 to 129     0 to 194      Anchor queue, sorter, chainer, merge, east port registers
+==================  ============  ============  ==============================================================
+
+In the north block, from the west edge, sit the position RAM of bank 0 (flipped so its pins face east), a 13 um channel, the bucket RAM of bank 0 (pins west), a gap, the bucket RAM of bank 1 (pins east), a 13 um channel and the position RAM of bank 1 (pins west). The south block is the same, mirrored. Macros sit flush with the die edges, with halos for taps and pin access.
+
+The west and east pins lie in the middle band as mirror pairs, at equal height and on the same layer. The port registers of both links are placed within about 20 um of their pins, because the merge port leaves only 359 ps inside the macro at each end. Clock, reset, scan and ``inst_id`` pins use the south edge. The event stream crosses over the RAMs on M5 to M7. On the estimates the east logic is the densest region (about 57%), so the queue and sorter may move into the middle band if placement shows congestion there.
+
+Clocking
+--------
+
+There is one clock, ``clk``, entering at the south edge below the east logic. Its tree is routed on M5 and above with LVT or SLVT buffers, and the RAM clock pins hang on the register tree. Insertion delay must be at most 350 ps and skew at most 80 ps at every register and RAM clock pin, at the slow corner with extracted parasitics, so that one chip-level tree can balance all 64 instances. The port registers on both edges lie far from the clock pin and must still arrive within 30 ps of the mean arrival of all registers, so the tree balances them as a group.
+
+Clock gates sit behind ``clock_gate`` on the window, queue, sorter, configuration and merge registers. Each gate is open while the slice is in reset and is forced open by ``scan_en``.
+
+Modes and budgets
+-----------------
+
+=======  ========  ==============================
+Mode     Period    Use
+=======  ========  ==============================
+func     1.111 ns  Normal operation at 900 MHz
+shift    10 ns     Scan shift at 100 MHz
+=======  ========  ==============================
+
+The budgets below hold at the slow corner (SS, 0.63 V, 100 C) with 30 ps setup uncertainty and 5% derate.
+
+==================================  ==========================================================
+Path                                Budget
+==================================  ==========================================================
+Register to register                1111 ps less 30 ps uncertainty and the 5% derate
+Event input or output, inside       1111 - 500 - 30 = 581 ps
+Merge input or output, inside       1111 - 722 - 30 = 359 ps
+RAM clock to output                 218 ps typical, taken with a 10% derate (estimate)
+Scan shift                          10 ns
+==================================  ==========================================================
+
+The RAMs come with a typical view only, so every figure that rests on them is an estimate. Cells are RVT and LVT, and SLVT serves only the paths that need it, within 32% of cells.
+
+Reset
+-----
+
+``rst_n`` is registered once at the top and the registered copy resets every register synchronously. It must be held low for at least two cycles, and the first cycle in which the ports accept an event or a record is the second cycle with ``rst_n`` high at the pin. ``doc/interface.rst`` gives the exact cycles. The RAMs keep their contents through reset, so after a reset only the registers are written again. The chip resets a row as a whole, so both ends of every link restart together with four credits.
+
+Scan
+----
+
+Every flop is a scan flop with a synchronous reset. Eight chains are stitched by placement and balanced within one flop, with ``scan_in`` and ``scan_out`` on the south edge. ``scan_en`` also forces every clock gate open. ASAP7's scan flop inverts along the chain, which the shift simulation takes into account.
+
+Power
+-----
+
+The grid has rails on M1 and M2, straps on M5 and M6, and vertical straps on M7 that are the block's VDD and VSS pins. M8 and M9 belong to the chip. Each RAM's M4 supply pins join the M5 straps above it. Static IR drop must stay within 3% on each rail, with 2 mW counted for each SRAM.
+
+Verification
+------------
+
+The Python model in ``model/mapper_model.py`` defines every function bit-exactly and the anchor queue and sorter cycle by cycle. It runs each case from the cycles at which events arrive, with a fixed internal latency that shifts every unit alike, and it writes the records expected on ``mg_out_*``. A reset clears every register of the model and keeps the RAMs. ``model/test_model.py`` checks its arithmetic directly (``python3 -m pytest model``).
+
+Test cases
+~~~~~~~~~~
+
+``model/make_cases.py`` writes one folder a bench run under ``tests/cases/``. Every case writes all 1,024 bucket entries, then the position rows it uses, then the registers, and only then sends traffic. The generator asserts that each case exercises what it is for (drops in the queue run, a full sorter, saturation, a negative pair term that wins, the window edge) and, for most features, that a model with that feature broken gives different records.
+
+============  ==================================================================================
+Run           Covers
+============  ==================================================================================
+workload      One event every cycle, every seed exactly one hit, the slice as row head, 150 reads of 30 to 80 events
+config        Writes and lookups of every RAM, lane ranges and counts, quantizer at every threshold, targeting, broadcast, abandoned and reserved packets, a read of 65,600 events
+chain         g = 0, 1, 2 and large, a gap cost above min(dx, dy, w), saturation at 0 and 0xFFFF, both gap signs, a reverse-strand read
+window        Best predecessor at distances 1, 2, 3, ``WINDOW_DEPTH`` and ``WINDOW_DEPTH`` + 1, reads that would pair across a boundary, a full wrap of the read order
+reads         Reads of five and six events, reads without anchors, a start that closes an open read, level events outside reads
+queue         Queue drops, markers kept beside a drop, the sorter full and flushing
+params        Parameter writes while the previous read is in the sorter, disabling and enabling in mid-read
+merge         Both arrival orders, ties, records without an entry, a missing west record
+rowhead       Row head sending in order, credits returned after 16 cycles, a flush after drain and traffic after it
+reset         Two resets in mid-traffic, an event and a record in the first accepting cycle
+============  ==================================================================================
+
+The files are ``$readmemh`` text, one hexadecimal value a line, with the number of following lines on the first line (8 digits). Cycle 0 is the first accepting cycle after the bench's own initial reset.
+
+=================  =======  =========================================================================
+File               Digits   Line
+=================  =======  =========================================================================
+``setup.hex``      2, 4     ``inst_id``, then the east credit delay D (a credit returns D cycles after the record's cycle, 0 meaning the next cycle)
+``events.hex``     11       One line a cycle: [40] ``rst_n`` low, [39] valid, [38] cfg, [37] end, [36] start, [35:16] tag, [15:0] level
+``west.hex``       24       [95:64] earliest cycle, [63:0] record
+``expected.hex``   17       [67:64] segment, [63:0] record
+=================  =======  =========================================================================
+
+A record is {tag[19:0], score[15:0], strand, pos[26:0]}. The west model offers its records in order, each no earlier than its cycle and only while it holds a credit. A reset in ``events.hex`` resets both link models, and the west model drops records that it has not offered and whose cycle falls before the reset ends. Expected records carry the number of resets before them. Records seen in a segment that ends in a reset must be a prefix of that segment's list, and the last segment must match completely.

@@ -1,0 +1,998 @@
+#!/usr/bin/env python3
+"""Writes the directed bench cases of tests/cases/ from the reference model."""
+
+import argparse
+import collections
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import mapper_model as model  # noqa: E402
+from mapper_model import Event, Record  # noqa: E402
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+THRESHOLDS = [4096 * (i + 1) for i in range(15)]
+UNUSED_TAG = 0xF0000
+
+
+class Read:
+    def __init__(self, case, tag, length, hits, fixed, levels, filler, filler_span, end, inserts):
+        self.case = case
+        self.tag = tag
+        self.length = length
+        self.hits = hits
+        self.levels = levels
+        self.fixed = dict(fixed)
+        self.fixed.update({q: model.quantize(level, case.thresholds) for q, level in levels.items()})
+        self.filler = filler
+        self.filler_span = filler_span
+        self.end = end
+        self.inserts = inserts
+        self.close_cycle = None
+        self.codes = None
+        self.roll()
+
+    def roll(self):
+        rng = self.case.rng
+        if self.filler is None:
+            codes = [rng.randrange(16) for _ in range(self.length)]
+        else:
+            codes = [self.filler] * self.length
+            for q in range(*self.filler_span):
+                codes[q] = rng.randrange(16)
+        for q, code in self.fixed.items():
+            codes[q] = code
+        self.codes = codes
+
+    def rollable(self):
+        free = self.length if self.filler is None else self.filler_span[1] - self.filler_span[0]
+        return free > len(self.fixed)
+
+    def seed(self, q):
+        return model.seed_of(self.codes[q - 5:q + 1])
+
+    def lookups(self):
+        return range(5, min(self.length, model.MAX_SEED_INDEX + 1))
+
+
+class Case:
+    def __init__(self, name, inst_id=0x11, credit_delay=0, seed=1, window=model.WINDOW_DEPTH):
+        self.name = name
+        self.inst_id = inst_id
+        self.credit_delay = credit_delay
+        self.window = window
+        self.rng = random.Random(seed)
+        self.thresholds = list(THRESHOLDS)
+        self.reads = []
+        self.traps = []
+        self.layouts = {}
+        self.actions = []
+        self.west = []
+        self.marks = {}
+        self.next_tag = 0x10000 + (seed << 10)
+        self.bucket_junk = False
+        self.setup_registers = []
+
+    # traffic
+
+    def read(self, length, hits=None, fixed=None, levels=None, filler=None, filler_span=(0, 0),
+             end=True, inserts=None):
+        tag = self.next_tag
+        self.next_tag += 1
+        read = Read(self, tag, length, hits or {}, fixed or {}, levels or {}, filler, filler_span,
+                    end, inserts or {})
+        self.reads.append(read)
+        self.actions.append(("read", read))
+        return read
+
+    def events(self, events):
+        self.actions.append(("events", list(events)))
+
+    def config(self, op, address, data=(), target=None, broadcast=0):
+        target = self.inst_id if target is None else target
+        self.events(model.config_events(op, address, data, target, broadcast))
+
+    def register(self, address, value, **options):
+        self.config(model.OP_REGISTER, address, [value], **options)
+
+    def params(self, weight, coef, max_dist, band, **options):
+        self.register(model.REG_WEIGHT, weight, **options)
+        self.register(model.REG_COEF, coef, **options)
+        self.register(model.REG_MAX_DIST, max_dist, **options)
+        self.register(model.REG_BAND, band, **options)
+
+    def control(self, enable=1, head=1, **options):
+        self.register(model.REG_CONTROL, enable | head << 1, **options)
+
+    def idle(self, cycles):
+        self.events([model.IDLE] * cycles)
+
+    def level(self, code):
+        ordered = sorted(self.thresholds)
+        low = ordered[code - 1] if code else 0
+        high = ordered[code] - 1 if code < 15 else 0xFFFF
+        return self.rng.randint(low, high)
+
+    def reset(self, mark):
+        self.events([model.RESET, model.RESET, model.IDLE])
+        self.actions.append(("mark", mark))
+
+    def mark(self, name):
+        self.actions.append(("mark", name))
+
+    def west_after(self, read, delay, score, strand, pos, tag=None):
+        self.west.append((("close", read, delay), Record(read.tag if tag is None else tag, score, strand, pos)))
+
+    def west_at(self, mark, delay, record):
+        self.west.append((("mark", mark, delay), record))
+
+    def setup(self, weight, coef, max_dist, band, enable=1, head=1):
+        for address, value in enumerate(self.thresholds):
+            self.setup_registers.append((model.REG_THRESHOLD + address, value))
+        self.setup_registers += [(model.REG_WEIGHT, weight), (model.REG_COEF, coef),
+                                 (model.REG_MAX_DIST, max_dist), (model.REG_BAND, band),
+                                 (model.REG_CONTROL, enable | head << 1)]
+
+    def rewrite_registers(self, head):
+        for address, value in self.setup_registers[:-1]:
+            self.register(address, value)
+        self.control(enable=1, head=head)
+
+    # index
+
+    def build_index(self):
+        for _ in range(500):
+            bad = self.index_conflicts()
+            if not bad:
+                return
+            for read in sorted(bad, key=lambda read: read.tag):
+                if not read.rollable():
+                    raise RuntimeError(f"{self.name}: read {read.tag:05x} cannot be rerolled")
+                read.roll()
+        raise RuntimeError(f"{self.name}: index does not settle")
+
+    def index_conflicts(self):
+        bad = set()
+        wanted = {}
+        owner = {}
+
+        def blame(*reads):
+            rollable = [read for read in reads if read is not None and read.rollable()]
+            bad.update(rollable[-1:] or [read for read in reads if read is not None][-1:])
+
+        for read in self.reads:
+            for q, hits in read.hits.items():
+                seed = read.seed(q)
+                if seed in wanted and wanted[seed] != tuple(hits):
+                    blame(owner[seed], read)
+                    continue
+                wanted[seed] = tuple(hits)
+                owner.setdefault(seed, read)
+        slots = collections.defaultdict(dict)
+        for seed, hits in list(wanted.items()) + [(seed, ((strand, pos),)) for seed, strand, pos in self.traps]:
+            bank, bucket, check = model.seed_slot(seed)
+            held = slots[(bank, bucket)]
+            if check in held and held[check][0] != seed:
+                blame(owner.get(held[check][0]), owner.get(seed))
+                continue
+            if check in held:
+                continue
+            held[check] = (seed, hits)
+        for key, held in slots.items():
+            size = sum(len(hits) for _, hits in held.values())
+            if size > self.layouts.get(key, {}).get("room", 4):
+                blame(*[owner.get(seed) for seed, _ in held.values()])
+        for read in self.reads:
+            for q in read.lookups():
+                seed = read.seed(q)
+                bank, bucket, check = model.seed_slot(seed)
+                held = slots.get((bank, bucket), {}).get(check)
+                if held is None:
+                    continue
+                if held[0] != seed or q not in read.hits:
+                    blame(owner.get(held[0]), read)
+                    break
+        self.slots = slots
+        return bad
+
+    def index_words(self):
+        """Bucket words for all 1,024 buckets and the position rows they use."""
+        buckets = {}
+        rows = {}
+        next_row = [0] * 4
+        keys = sorted(set(self.slots) | set(self.layouts))
+        for bank, bucket in keys:
+            entries = []
+            for check, (seed, hits) in sorted(self.slots.get((bank, bucket), {}).items()):
+                entries += [model.position_word(strand, pos, check) for strand, pos in hits]
+            layout = self.layouts.get((bank, bucket), {})
+            if not entries and not layout:
+                continue
+            first = layout.get("first", 0)
+            count = layout.get("count", len(entries))
+            row = next_row[bank]
+            next_row[bank] += 2 if layout.get("wrap") else 1
+            lanes = [0] * 4
+            for lane, word in layout.get("decoys", {}).items():
+                lanes[lane] = word
+            for lane, word in enumerate(entries, first):
+                lanes[lane] = word
+            rows[(bank, row)] = lanes
+            if layout.get("wrap"):
+                rows[(bank, row + 1)] = layout["wrap"]
+            buckets[(bank, bucket)] = model.bucket_word(row * 4 + first, count)
+        for bank in range(4):
+            if next_row[bank] > 256:
+                raise RuntimeError(f"{self.name}: bank {bank} needs {next_row[bank]} rows")
+            for bucket in range(256):
+                buckets.setdefault((bank, bucket), 0)
+        if self.bucket_junk:
+            for key in buckets:
+                buckets[key] |= self.rng.randrange(1 << 19) << 13
+        return buckets, rows
+
+    # events
+
+    def build(self):
+        self.build_index()
+        buckets, rows = self.index_words()
+        events = []
+        for (bank, bucket), word in sorted(buckets.items()):
+            events += model.config_events(model.OP_BUCKET, bank << 8 | bucket, [word], self.inst_id)
+        for (bank, row), lanes in sorted(rows.items()):
+            events += model.config_events(model.OP_POSITION, bank << 8 | row, lanes, self.inst_id)
+        for address, value in self.setup_registers:
+            events += model.config_events(model.OP_REGISTER, address, [value], self.inst_id)
+        self.setup_cycles = len(events)
+
+        open_read = None
+        for kind, payload in self.actions:
+            if kind == "events":
+                events += payload
+            elif kind == "mark":
+                self.marks[payload] = len(events)
+            else:
+                read = payload
+                if open_read is not None:
+                    open_read.close_cycle = len(events)
+                    open_read = None
+                read.start_cycle = len(events)
+                for q, code in enumerate(read.codes):
+                    events += read.inserts.get(q, [])
+                    last = q == read.length - 1
+                    level = read.levels[q] if q in read.levels else self.level(code)
+                    events.append(Event(valid=1, start=int(q == 0), end=int(last and read.end),
+                                        tag=read.tag, level=level))
+                if read.end:
+                    read.close_cycle = len(events) - 1
+                else:
+                    open_read = read
+        self.events = events
+
+        west = []
+        for (kind, anchor, delay), record in self.west:
+            if kind == "close":
+                west.append((anchor.close_cycle + delay, record))
+            else:
+                west.append((self.marks[anchor] + delay, record))
+        self.west_records = west
+
+    def run(self, slice_class=model.Slice, window=None):
+        return model.simulate(self.events, self.west_records, self.inst_id, self.credit_delay,
+                              window or self.window, slice_class)
+
+    def finish(self, result):
+        folder = os.path.join(CASES, self.name)
+        os.makedirs(folder, exist_ok=True)
+        model.write_case(folder, self.inst_id, self.credit_delay, self.events, self.west_records, result)
+        mapped = result.stats["mapped_reads"]
+        print(f"{self.name:9s} reads {len(self.reads):4d} mapped {mapped:4d} records {len(result.records):4d} "
+              f"drops {result.stats['dropped_seeds']:3d} anchors {result.stats['anchors_chained']:6d} "
+              f"cycles {result.cycles:6d} (setup {self.setup_cycles})")
+
+
+# checks on what a case exercises
+
+def require(condition, message):
+    if not condition:
+        raise AssertionError(message)
+
+
+def check_common(case, result):
+    require(result.stats["table_full"] == 0, f"{case.name}: merge table filled")
+    require(result.stats["flush_not_drained"] == 0, f"{case.name}: flush before drain")
+    require(result.stats["west_ignored"] == 0, f"{case.name}: west record offered to the row head")
+    require(result.records, f"{case.name}: no records")
+    closes = {read.tag: read.close_cycle for read in case.reads if read.close_cycle is not None}
+    for earliest, record in case.west_records:
+        if record.tag in closes:
+            require(earliest >= closes[record.tag] + 12, f"{case.name}: west record {record.tag:05x} too early")
+
+
+def differs(case, result, **options):
+    other = case.run(**options)
+    return other.records != result.records
+
+
+class WideQueue(model.Slice):
+    def pipeline_cycle(self, cycle):
+        saved = model.QUEUE_HIT_LIMIT, model.QUEUE_DEPTH
+        model.QUEUE_HIT_LIMIT, model.QUEUE_DEPTH = 10 ** 6, 10 ** 6
+        try:
+            super().pipeline_cycle(cycle)
+        finally:
+            model.QUEUE_HIT_LIMIT, model.QUEUE_DEPTH = saved
+
+
+class LiveParams(model.Slice):
+    def chain(self, cycle, item):
+        if item.kind == model.KIND_START:
+            item.params = model.ChainParams(self.weight, self.coef, self.max_dist, self.band)
+        super().chain(cycle, item)
+
+
+class LiveEnable(model.Slice):
+    def level_event(self, cycle, event):
+        if self.read_open and not event.start:
+            self.read_enabled = bool(self.control & model.CONTROL_ENABLE)
+        super().level_event(cycle, event)
+
+
+class NoSeedLimit(model.Slice):
+    def seeds_at(self, index):
+        return True
+
+
+class StrictQuantizer(model.Slice):
+    def code(self, level):
+        return sum(1 for threshold in self.thresholds if threshold < level)
+
+
+class AnyLanes(model.Slice):
+    def bucket_lanes(self, word):
+        first = word & 0x3FF
+        count = max((word >> 10) & 7, 1)
+        return [((first + lane) >> 2, (first + lane) & 3) for lane in range(-(first & 3), count + 2)]
+
+
+class AnyTarget(model.Slice):
+    def accepts(self, target, broadcast):
+        return True
+
+
+class UnsortedRows(model.Slice):
+    """Sorter keyed by query index only, as if diagonals were not grouped."""
+
+    def pipeline_cycle(self, cycle):
+        original = model.Item.key
+        model.Item.key = lambda item: (item.seq, item.kind, item.strand, 0, item.qidx)
+        try:
+            super().pipeline_cycle(cycle)
+        finally:
+            model.Item.key = original
+
+
+# workload
+
+def make_workload(window):
+    case = Case("workload", inst_id=0x07, credit_delay=0, seed=11, window=window)
+    case.setup(weight=48, coef=32, max_dist=400, band=48)
+    rng = case.rng
+
+    # reference of codes whose seeds all have their own slot
+    slots = set()
+    per_bucket = collections.Counter()
+    seen = set()
+    reference = [rng.randrange(16) for _ in range(5)]
+    while len(reference) < 1400:
+        for _ in range(64):
+            code = rng.randrange(16)
+            seed = model.seed_of(reference[-5:] + [code])
+            bank, bucket, check = model.seed_slot(seed)
+            if seed not in seen and (bank, bucket, check) not in slots and per_bucket[(bank, bucket)] < 3:
+                break
+        else:
+            raise RuntimeError("workload reference stuck")
+        seen.add(seed)
+        slots.add((bank, bucket, check))
+        per_bucket[(bank, bucket)] += 1
+        reference.append(code)
+    positions = {}
+    for offset in range(5, len(reference)):
+        positions[model.seed_of(reference[offset - 5:offset + 1])] = 20000 + offset
+
+    # reads from the reference, some with one repeated or one skipped event
+    reads = []
+    while len(reads) < 150:
+        length = rng.randint(30, 80)
+        start = rng.randrange(0, len(reference) - length - 2)
+        codes = reference[start:start + length + 1]
+        edit = rng.choice(["none", "none", "stay", "skip"])
+        where = rng.randrange(8, length - 8)
+        shift = 0
+        if edit == "stay":
+            codes = codes[:where] + [codes[where - 1]] + codes[where:]
+            shift = -1
+        elif edit == "skip":
+            codes = codes[:where] + codes[where + 1:]
+            shift = 1
+        codes = codes[:length]
+        hits = {}
+        fresh = {}
+        fresh_buckets = collections.Counter()
+        for q in range(5, length):
+            seed = model.seed_of(codes[q - 5:q + 1])
+            if seed in positions:
+                hits[q] = [(0, positions[seed])]
+                continue
+            if seed in fresh:
+                break
+            bank, bucket, check = model.seed_slot(seed)
+            if (bank, bucket, check) in slots or per_bucket[(bank, bucket)] + fresh_buckets[(bank, bucket)] >= 4:
+                break
+            fresh[seed] = (bank, bucket, check, 20000 + start + q + shift * (q >= where))
+            fresh_buckets[(bank, bucket)] += 1
+            hits[q] = [(0, fresh[seed][3])]
+        else:
+            for seed, (bank, bucket, check, pos) in fresh.items():
+                slots.add((bank, bucket, check))
+                per_bucket[(bank, bucket)] += 1
+                positions[seed] = pos
+            reads.append((codes, hits))
+
+    for codes, hits in reads:
+        case.read(len(codes), hits=hits, fixed=dict(enumerate(codes)))
+    case.build()
+    result = case.run()
+    check_common(case, result)
+    require(result.stats["seed_hits_1"] == result.stats["seeds"], "workload: a seed without exactly one hit")
+    require(result.stats["dropped_seeds"] == 0, "workload: drops")
+    require(len(result.records) == len(reads), "workload: a read without a record")
+    traffic = case.events[case.setup_cycles:]
+    require(all(event.valid for event in traffic), "workload: a gap in the traffic")
+    require(result.stats["sorter_full_emits"] > 0, "workload: the sorter never filled")
+    require(result.stats["negative_pair_chosen"] + result.stats["best_gap_1"] > 0, "workload: no gapped chain")
+    scores = {record.score for _, record in result.records}
+    require(len(scores) > 20, "workload: scores do not vary")
+    case.finish(result)
+    return case, result
+
+
+# chaining
+
+def make_chain(window):
+    case = Case("chain", inst_id=0x12, seed=12, window=window)
+    case.setup(weight=64, coef=64, max_dist=0xFFFF, band=0xFFFF)
+    base = [0x10000 * (n + 1) + 16 for n in range(20)]
+    expected = []
+
+    # g = 0, 1, 2 at coef 0.25
+    expected.append(case.read(16, {5: [(0, base[0] + 5)], 9: [(0, base[0] + 9)], 13: [(0, base[0] + 13)]}))
+    expected.append(case.read(16, {5: [(0, base[1])], 9: [(0, base[1] + 5)], 13: [(0, base[1] + 10)]}))
+    expected.append(case.read(12, {5: [(0, base[2])], 9: [(0, base[2] + 6)]}))
+
+    # both gap signs in one diagonal group, and a pair split across groups
+    case.read(20, {5: [(0, base[3] + 20)], 15: [(0, base[3] + 25)]})
+    case.read(20, {5: [(0, base[4] + 20)], 9: [(0, base[4] + 30)]})
+    group = base[5] - 16 + 256
+    case.read(14, {5: [(0, group + 5 + 1)], 10: [(0, group + 5 + 1 + 3)]})
+
+    # strands: a true reverse-strand read, and strands that must not pair
+    case.read(16, {5: [(1, base[6] + 5)], 9: [(1, base[6] + 9)], 13: [(1, base[6] + 13)]})
+    case.read(12, {5: [(0, base[7])], 9: [(1, base[7] + 4)]})
+
+    # large gap without the linear term
+    case.params(weight=64, coef=0, max_dist=0xFFFF, band=0xFFFF)
+    case.read(30, {5: [(0, base[8])], 25: [(0, base[8] + 320)]})
+
+    # gap cost above min(dx, dy, w): w 15.0, coef 0.25
+    case.params(weight=120, coef=64, max_dist=0xFFFF, band=0xFFFF)
+    review = case.read(60, {5: [(0, base[9] + 5)], 20: [(0, base[9] + 20)], 30: [(0, base[9] + 30)],
+                            40: [(0, base[9] + 100)], 55: [(0, base[9] + 115)]})
+
+    # saturation at 0xFFFF with a large weight, then at zero with a steep gap cost
+    case.params(weight=0xF000, coef=0, max_dist=0xFFFF, band=0xFFFF)
+    saturating = case.read(600, {5 + 64 * k: [(0, base[10] + 5 + 64 * k)] for k in range(9)})
+    case.params(weight=8, coef=0xFFF, max_dist=0xFFFF, band=0xFFFF)
+    floor = case.read(12, {5: [(0, base[11])], 6: [(0, base[11] + 21)]})
+
+    case.build()
+    result = case.run()
+    check_common(case, result)
+    local = result.local
+    require(local[review.tag].score == 377, f"chain: review read scored {local[review.tag].score}")
+    require(local[saturating.tag].score == 0xFFFF, "chain: no saturation at 0xFFFF")
+    require(local[floor.tag].score == 8, "chain: floor read")
+    for name in ("best_gap_0", "best_gap_1", "best_gap_2", "best_gap_3", "negative_pair_chosen",
+                 "sat_high_chosen", "sat_low", "chain_dx_above_dy", "chain_dx_below_dy", "chain_reverse"):
+        require(result.stats[name] > 0, f"chain: {name} never happened")
+    require(differs(case, result, slice_class=UnsortedRows), "chain: diagonal groups not exercised")
+    case.finish(result)
+    return case, result
+
+
+# window
+
+def make_window(window):
+    case = Case("window", inst_id=0x13, seed=13, window=window)
+    case.setup(weight=64, coef=0, max_dist=0xFFFF, band=8)
+    distance_reads = {}
+    for n, distance in enumerate([1, 2, 3, window, window + 1]):
+        origin = 0x20000 * (n + 1) + 10
+        hits = {q: [(0, origin + q)] for q in (5, 13, 21)}
+        fillers = distance - 1
+        final = 22 + fillers
+        for q in range(22, 22 + fillers):
+            hits[q] = [(0, origin + final + 20)]
+        hits[final] = [(0, origin + final)]
+        distance_reads[distance] = case.read(final + 3, hits)
+
+    # back-to-back reads whose anchors would pair across the boundary
+    first = case.read(8, {5: [(0, 4999)], 6: [(0, 5000)]})
+    second = case.read(12, {9: [(0, 5004)]})
+
+    # sixteen reads later the read order repeats
+    wrap_first = case.read(10, {5: [(0, 0x90000)], 7: [(0, 0x90002)]})
+    for _ in range(15):
+        case.read(6)
+    wrap_last = case.read(12, {9: [(0, 0x90004)]})
+
+    case.build()
+    result = case.run()
+    check_common(case, result)
+    local = result.local
+    for distance in (1, 2, 3, window):
+        require(result.stats[f"best_distance_{distance}"] > 0, f"window: distance {distance} unused")
+        read = distance_reads[distance]
+        require(local[read.tag].score == 192 + 8 * min(distance, 8), f"window: distance {distance} score")
+    beyond = distance_reads[window + 1]
+    require(local[beyond.tag].score == 192, "window: distance W+1 was used")
+    require(differs(case, result, window=window + 1), "window: W+1 not observable")
+    require(differs(case, result, window=window - 1), "window: W not observable")
+    require(local[second.tag].score == 64 and local[wrap_last.tag].score == 64, "window: boundary pairs")
+    require(local[first.tag].score == 72 and local[wrap_first.tag].score == 80, "window: boundary reads")
+    case.finish(result)
+    return case, result
+
+
+# reads
+
+def make_reads(window):
+    case = Case("reads", inst_id=0x14, seed=14, window=window)
+    case.setup(weight=64, coef=0, max_dist=0xFFFF, band=8)
+
+    # level events before any read start
+    case.events([Event(valid=1, tag=0x55555, level=case.level(code)) for code in (1, 2, 3, 4, 5, 6, 7)])
+
+    # back-to-back reads of five and six events
+    short = []
+    for length in (5, 6, 5, 6, 6, 5, 5, 6):
+        hits = {5: [(0, 0x30000 + 64 * len(short))]} if length == 6 else {}
+        short.append(case.read(length, hits))
+
+    # reads without anchors, and a read of one event
+    empty = [case.read(length) for length in (6, 9, 30)]
+    case.read(1)
+
+    # a read left open is closed by the next start
+    opened = case.read(12, {5: [(0, 0x40005)], 7: [(0, 0x40007)]}, end=False)
+    closer = case.read(10, {6: [(0, 0x41006)]})
+
+    # events after an end would extend the read if they were taken
+    ended = case.read(10, {5: [(0, 0x42005)], 9: [(0, 0x42009)]})
+    outside = [case.rng.randrange(16) for _ in range(3)]
+    case.events([Event(valid=1, tag=ended.tag, level=case.level(code)) for code in outside])
+    case.read(8, {6: [(0, 0x43006)]})
+
+    case.build()
+    trap = model.seed_of(ended.codes[-5:] + outside[:1])
+    case.traps.append((trap, 0, 0x4200A))
+    case.build()
+    require(trap == model.seed_of(ended.codes[-5:] + outside[:1]), "reads: trap moved")
+    result = case.run()
+    check_common(case, result)
+    mapped_tags = [record.tag for _, record in result.records]
+    for read in short:
+        require((read.tag in mapped_tags) == (read.length == 6), "reads: five or six event read")
+    for read in empty:
+        require(result.local[read.tag].score == 0, "reads: anchorless read")
+    require(result.local[opened.tag].score == 80 and result.local[closer.tag].score == 64, "reads: open read")
+    require(result.local[ended.tag].score == 96, "reads: events after an end")
+    require(result.stats["events_outside_reads"] == 10, "reads: events outside reads")
+    case.finish(result)
+    return case, result
+
+
+# anchor queue and sorter
+
+def make_queue(window):
+    case = Case("queue", inst_id=0x15, seed=15, window=window)
+    case.setup(weight=16, coef=0, max_dist=0xFFFF, band=4)
+    diagonals = [0x50000, 0x50400, 0x50800, 0x50C00]
+
+    # bursts of four hits a seed, ending on a full queue
+    case.read(40, {q: [(0, diagonal + q) for diagonal in diagonals] for q in range(5, 40)})
+    case.read(6, {5: [(0, 0x58000)]})
+    case.idle(60)
+
+    # two hits every other event: no drops, the sorter fills
+    paced = case.read(60, {q: [(0, diagonal + q) for diagonal in diagonals[:2]] for q in range(5, 60, 2)})
+    case.idle(40)
+    for n in range(3):
+        case.read(20, {q: [(1, 0x60000 + 0x1000 * n + q)] for q in range(5, 20, 2)})
+
+    case.build()
+    result = case.run()
+    check_common(case, result)
+    require(result.stats["dropped_seeds"] > 0, "queue: no drops")
+    require(result.stats["markers_kept_on_drop"] > 0, "queue: no marker entered beside a drop")
+    require(result.stats["queue_peak"] >= model.QUEUE_HIT_LIMIT - 1, "queue: never near full")
+    require(result.stats["sorter_full_emits"] > 0 and result.stats["sorter_end_emits"] > 0,
+            "queue: sorter did not fill and flush")
+    require(result.stats["sorter_peak"] == model.SORTER_DEPTH, "queue: sorter never full")
+    require(differs(case, result, slice_class=WideQueue), "queue: drops not observable")
+    require(result.local[paced.tag].score > 16, "queue: paced read")
+    case.finish(result)
+    return case, result
+
+
+# chain parameters and enable
+
+def make_params(window):
+    case = Case("params", inst_id=0x16, seed=16, window=window)
+    case.setup(weight=64, coef=0, max_dist=0xFFFF, band=8)
+
+    # a parameter write right behind a read whose anchors are still in flight
+    before = case.read(30, {q: [(0, 0x70000 + q)] for q in range(5, 30, 3)})
+    case.register(model.REG_WEIGHT, 200, broadcast=1, target=0x3F)
+    case.register(model.REG_COEF, 0x800)
+    after = case.read(30, {q: [(0, 0x71000 + q + (q > 15))] for q in range(5, 30, 3)})
+    case.params(weight=64, coef=0, max_dist=0xFFFF, band=8)
+
+    # disable in mid-read, then a read that starts disabled
+    disabled_mid = case.read(20, {5: [(0, 0x72005)], 9: [(0, 0x72009)]},
+                             inserts={12: model.config_events(model.OP_REGISTER, model.REG_CONTROL, [2], 0x16)})
+    dark = case.read(20, {5: [(0, 0x73005)], 9: [(0, 0x73009)]})
+
+    # enable in mid-read, then a mapped read
+    enabled_mid = case.read(20, {5: [(0, 0x74005)], 9: [(0, 0x74009)]},
+                            inserts={3: model.config_events(model.OP_REGISTER, model.REG_CONTROL, [3], 0x16)})
+    lit = case.read(20, {5: [(0, 0x75005)], 9: [(0, 0x75009)]})
+
+    # parameters written in mid-read apply from the next read
+    mid = model.config_events(model.OP_REGISTER, model.REG_BAND, [0], 0x16)
+    banded = case.read(20, {5: [(0, 0x76005)], 9: [(0, 0x7600A)]}, inserts={7: mid})
+    tight = case.read(20, {5: [(0, 0x77005)], 9: [(0, 0x7700A)]})
+
+    case.build()
+    result = case.run()
+    check_common(case, result)
+    tags = [record.tag for _, record in result.records]
+    local = result.local
+    require(local[before.tag].score == 64 + 8 * 24, f"params: old weight read {local[before.tag].score}")
+    require(local[after.tag].score != local[before.tag].score, "params: new weight read")
+    require(disabled_mid.tag in tags and dark.tag not in tags, "params: disable in mid-read")
+    require(enabled_mid.tag not in tags and lit.tag in tags, "params: enable in mid-read")
+    require(local[banded.tag].score > local[tight.tag].score, "params: band copy")
+    require(differs(case, result, slice_class=LiveParams), "params: parameter copy not observable")
+    require(differs(case, result, slice_class=LiveEnable), "params: enable copy not observable")
+    case.finish(result)
+    return case, result
+
+
+# merge at an ordinary instance
+
+def make_merge(window):
+    case = Case("merge", inst_id=0x17, seed=17, window=window)
+    case.setup(weight=64, coef=0, max_dist=0xFFFF, band=8, head=0)
+    diagonals = [0x80000, 0x80400, 0x80800, 0x80C00]
+
+    # a west record that waits for the local result behind a full queue
+    waiting = case.read(40, {**{q: [(0, 0x81000 + q)] for q in range(5, 20, 2)},
+                             **{q: [(0, d + q) for d in diagonals] for q in range(22, 40)}})
+    # local results ready long before their west records
+    early = [case.read(20, {q: [(0, 0x82000 + 0x100 * n + q)] for q in range(5, 20, 2)}) for n in range(3)]
+    # a read whose west record never comes
+    lost = case.read(14, {5: [(0, 0x83005)], 7: [(0, 0x83007)]})
+    freeing = case.read(14, {5: [(0, 0x84005)]})
+
+    # a read this instance does not map, and a record of no read at all
+    case.control(enable=0, head=0)
+    unmapped = case.read(12, {5: [(0, 0x85005)]})
+    case.control(enable=1, head=0)
+    tail = [case.read(10, {q: [(0, 0x86000 + 0x100 * n + q)] for q in range(5, 10)}) for n in range(4)]
+    case.idle(400)
+
+    case.build()
+    local = case.run().local
+    case.west_after(waiting, 12, local[waiting.tag].score - 8, 1, 0x1234)
+    case.west_after(early[0], 300, local[early[0].tag].score + 8, 1, 0x2345)
+    case.west_after(early[1], 301, local[early[1].tag].score, 1, 0x3456)
+    case.west_after(early[2], 302, local[early[2].tag].score - 1, 0, 0x4567)
+    case.west_after(freeing, 320, 0, 0, 0)
+    case.west_after(unmapped, 321, 500, 1, 0x5678)
+    case.west_after(unmapped, 322, 400, 0, 0x6789, tag=UNUSED_TAG)
+    for n, read in enumerate(tail):
+        case.west_after(read, 12 + n, local[read.tag].score + (8 if n % 2 else -8), n % 2, 0x7000 + n)
+    case.build()
+    result = case.run()
+    check_common(case, result)
+    require(result.stats["west_waits_for_result"] > 0, "merge: no west record waited")
+    require(result.stats["merge_local_wins"] > 0 and result.stats["merge_west_wins"] > 0, "merge: winners")
+    require(result.stats["merge_west_ties"] > 0, "merge: no tie")
+    require(result.stats["entries_freed_older"] > 0, "merge: no older entry freed")
+    require(result.stats["passed"] == 2, "merge: records without an entry")
+    require(len(result.records) == len(case.west_records), "merge: record count")
+    case.finish(result)
+    return case, result
+
+
+# row head, credits and flush
+
+def make_rowhead(window):
+    case = Case("rowhead", inst_id=0x18, credit_delay=16, seed=18, window=window)
+    case.setup(weight=64, coef=0, max_dist=0xFFFF, band=8, head=1)
+    diagonals = [0x90000, 0x90400, 0x90800, 0x90C00]
+
+    # a backlog, then short reads whose results come out close together
+    case.read(40, {q: [(0, d + q) for d in diagonals] for q in range(5, 40)})
+    for n in range(12):
+        case.read(6 if n % 3 else 7, {5: [(0, 0x91000 + 64 * n)]} if n % 2 else {})
+    for n in range(10):
+        case.read(20, {q: [(0, 0x92000 + 0x100 * n + q)] for q in range(5, 20, 3)})
+    case.idle(200)
+
+    # entries left behind at an ordinary instance, then flushed
+    case.control(enable=1, head=0)
+    kept = case.read(12, {5: [(0, 0x93005)], 8: [(0, 0x93008)]})
+    flushed = case.read(12, {5: [(0, 0x94005)], 8: [(0, 0x94008)]})
+    case.idle(100)
+    case.config(model.OP_FLUSH, 0, target=case.inst_id ^ 0x20)
+    case.mark("foreign flush")
+    case.idle(60)
+    case.config(model.OP_FLUSH, 0x3FF, target=0x3F, broadcast=1)
+    case.mark("flush")
+    case.idle(60)
+
+    # traffic after the flush
+    case.control(enable=1, head=1)
+    after = [case.read(15, {q: [(0, 0x95000 + 0x100 * n + q)] for q in range(5, 15, 2)}) for n in range(6)]
+    case.idle(100)
+
+    case.build()
+    local = case.run().local
+    case.west_at("foreign flush", 10, Record(kept.tag, 8, 1, 0x777))
+    case.west_at("flush", 10, Record(flushed.tag, 8, 1, 0x888))
+    case.build()
+    result = case.run()
+    check_common(case, result)
+    require(result.stats["east_credit_waits"] > 0, "rowhead: credits never ran out")
+    require(result.stats["flushed_entries"] == 1, "rowhead: flush")
+    require((0, Record(flushed.tag, 8, 1, 0x888)) in result.records, "rowhead: flushed entry was used")
+    require((0, Record(kept.tag, local[kept.tag].score, local[kept.tag].strand, local[kept.tag].pos))
+            in result.records, "rowhead: foreign flush took effect")
+    require(all(read.tag in result.local for read in after), "rowhead: traffic after flush")
+    case.finish(result)
+    return case, result
+
+
+# reset in mid-traffic
+
+def make_reset(window):
+    case = Case("reset", inst_id=0x19, seed=19, window=window)
+    case.setup(weight=64, coef=0, max_dist=0xFFFF, band=8, head=0)
+
+    def traffic(count, origin):
+        reads = [case.read(14, {q: [(0, origin + 0x100 * n + q)] for q in range(5, 14, 2)})
+                 for n in range(count)]
+        return reads
+
+    first = traffic(8, 0xA0000)
+    case.read(40, {q: [(0, 0xA8000 + q)] for q in range(5, 40, 2)})
+    case.reset("first reset")
+    case.events([Event(valid=1, start=1, tag=0x00ABC, level=case.level(3))])
+    case.events([Event(valid=1, tag=0x00ABC, level=case.level(4)) for _ in range(6)])
+    case.events([Event(valid=1, end=1, tag=0x00ABC, level=case.level(4))])
+    case.rewrite_registers(head=0)
+    second = traffic(6, 0xB0000)
+    case.read(30, {q: [(0, 0xB8000 + q)] for q in range(5, 30, 2)}, end=False)
+    case.reset("second reset")
+    case.events([Event(valid=1, start=1, tag=0x00ABD, level=case.level(5))])
+    case.events([Event(valid=1, tag=0x00ABD, level=case.level(6)) for _ in range(7)])
+    case.rewrite_registers(head=1)
+    third = traffic(6, 0xC0000)
+    case.idle(50)
+
+    case.build()
+    local = case.run().local
+    for n, read in enumerate(first[:6]):
+        case.west_after(read, 12 + 2 * n, local[read.tag].score + (8 if n % 2 else -8), 0, 0x100 + n)
+    case.west_after(first[6], 14, 16, 0, 0x106)
+    case.west_at("first reset", 0, Record(0xAAAAA, 40, 1, 0x555))
+    for n, read in enumerate(second[:4]):
+        case.west_after(read, 20, local[read.tag].score + 8 * (n % 2), 1, 0x200 + n)
+    case.west_at("second reset", 0, Record(0xBBBBB, 48, 0, 0x666))
+    case.build()
+    result = case.run()
+    check_common(case, result)
+    segments = collections.Counter(segment for segment, _ in result.records)
+    require(len(result.segments) == 3 and all(segments[k] for k in range(3)), "reset: segments")
+    for mark in ("first reset", "second reset"):
+        first_accepting = case.marks[mark]
+        require(case.events[first_accepting - 1] == model.IDLE and case.events[first_accepting - 2].reset
+                and case.events[first_accepting - 3].reset and not case.events[first_accepting - 4].reset,
+                "reset: reset timing")
+        require(case.events[first_accepting].start and case.events[first_accepting].valid,
+                "reset: no start in the first accepting cycle")
+        require(any(earliest == first_accepting for earliest, _ in case.west_records),
+                "reset: no record in the first accepting cycle")
+    require(result.records[segments[0]][1].tag == 0xAAAAA, "reset: first record after reset")
+    for low, high in model.reset_spans(case.events):
+        require(high - low == 1, "reset: not the minimum length")
+        require(not any(event.cfg for event in case.events[low - 8:low]), "reset: configuration just before reset")
+    case.finish(result)
+    return case, result
+
+
+# configuration and lookup
+
+def find_seeds(rng, bank, bucket, count, taken):
+    found = []
+    checks = set()
+    while len(found) < count:
+        seed = rng.randrange(1 << 24)
+        b, k, check = model.seed_slot(seed)
+        if (b, k) == (bank, bucket) and check not in checks and seed not in taken:
+            found.append(seed)
+            checks.add(check)
+            taken.add(seed)
+    return found
+
+
+def make_config(window):
+    case = Case("config", inst_id=0x2A, seed=20, window=window)
+    rng = case.rng
+    order = list(range(15))
+    rng.shuffle(order)
+    case.thresholds = [THRESHOLDS[k] + 97 * k for k in order]
+    case.setup(weight=24, coef=0, max_dist=0xFFFF, band=1)
+    case.bucket_junk = True
+    diagonal = 0xD0000
+
+    # quantizer: every threshold, one below and one above
+    ordered = sorted(case.thresholds)
+    levels = [0]
+    for value in ordered:
+        levels += [value - 1, value, value + 1]
+    levels += [0xFFFF, 0, 0x7FFF]
+    quantizer_hits = {q: [(0, diagonal + q)] for q in range(5, len(levels))}
+
+    # bucket layouts: lane ranges, counts 0 to 4 and lanes past 3
+    plans = [  # bank, bucket, first lane, count, real seeds, decoy lanes, wrap lanes
+        (0, 10, 0, 4, 4, [], []),
+        (1, 20, 1, 3, 3, [0], []),
+        (2, 30, 2, 2, 2, [0, 1], []),
+        (3, 40, 2, 4, 2, [0, 1], [0, 1]),
+        (0, 50, 3, 1, 1, [0, 1, 2], [0]),
+        (1, 60, 0, 0, 1, [0, 1, 2, 3], []),
+    ]
+    codes = [model.quantize(level, case.thresholds) for level in levels]
+    crowded = {model.seed_slot(model.seed_of(codes[q - 5:q + 1]))[:2] for q in range(5, len(codes))}
+    taken = set()
+    tests = []
+    for bank, bucket, first, count, seeds, decoys, wraps in plans:
+        while (bank, bucket) in crowded:
+            bucket += 1
+        found = find_seeds(rng, bank, bucket, seeds, taken)
+        tests.append((bank, bucket, first, count, found, decoys, wraps))
+    slots = [seed for test in tests for seed in test[4]]
+    lane_origin = 0xE0000 + 16
+    length = 5 + 6 * len(slots) + 8
+    fixed = {}
+    hits = {}
+    places = {}
+    for n, seed in enumerate(slots):
+        q = 11 + 6 * n
+        for k in range(6):
+            fixed[q - 5 + k] = seed >> (20 - 4 * k) & 0xF
+        places[seed] = q
+    for q in range(5, length, 2):
+        if q not in places.values():
+            hits[q] = [(0, lane_origin + q)]
+    for bank, bucket, first, count, found, decoys, wraps in tests:
+        for seed in found:
+            q = places[seed]
+            if count:
+                hits[q] = [(0, lane_origin + q - 1)]
+    # instance targeting, broadcast, abandoned and reserved packets, stray and unused words
+    other = case.inst_id ^ 0x01
+    case.register(model.REG_WEIGHT, 200, target=other)
+    case.config(model.OP_BUCKET, 0 << 8 | 10, [0], target=other)
+    case.register(model.REG_BAND, 1, target=other ^ 0x10, broadcast=1)
+    case.events(model.config_events(model.OP_POSITION, 0, [0, 0], case.inst_id))
+    case.events(model.config_events(model.OP_REGISTER, model.REG_WEIGHT, [], case.inst_id))
+    case.events(model.config_events(5, model.REG_WEIGHT, [0x40, 0x40], case.inst_id))
+    case.events(model.config_events(7, 0x3FF, [], case.inst_id, 1))
+    stray = model.config_events(model.OP_REGISTER, model.REG_MAX_DIST, [0xFFFF, 3], case.inst_id)
+    case.events(stray)
+    for address in (0x0F, 0x15, 0x1F, 0x30, 0x110, 0x3F0, 0x034, 0x214):
+        case.register(address, 0x200 if address not in (0x034, 0x214) else 0)
+    junk = model.header_word(model.OP_REGISTER, model.REG_WEIGHT, case.inst_id) | 0xABC << 10
+    case.events([Event(valid=1, cfg=1, start=1, tag=(junk >> 16) | 0x50000, level=junk & 0xFFFF),
+                 Event(valid=1, cfg=1, tag=0xA0000, level=16)])
+    case.idle(10)
+    quantizer = case.read(len(levels), quantizer_hits, levels=dict(enumerate(levels)))
+
+    # configuration words inside a read, with level events between the words of a packet
+    weight = model.config_events(model.OP_REGISTER, model.REG_WEIGHT, [16], case.inst_id)
+    row = model.config_events(model.OP_POSITION, 3 << 8 | 200, [1, 2, 3, 4], case.inst_id)
+    inserts = {20: weight[:1], 21: weight[1:], 30: row[:2], 31: row[2:4], 33: row[4:]}
+    case.read(length, hits, fixed=fixed, inserts=inserts)
+    for bank, bucket, first, count, found, decoys, wraps in tests:
+        anchor = found[0]
+        check = model.seed_slot(anchor)[2]
+        decoy = model.position_word(0, lane_origin + places[anchor], check)
+        case.layouts[(bank, bucket)] = {
+            "first": first, "count": count, "room": 4 - len(decoys),
+            "decoys": {lane: decoy for lane in decoys},
+            "wrap": [decoy if lane in wraps else 0 for lane in range(4)] if wraps else None,
+        }
+
+    # the packer stops seeding past query index 65,535
+    limit = 65536
+    long_hits = {q: [(0, diagonal + 0x4000 + q)] for q in range(limit - 8, limit)}
+    long_read = case.read(limit + 64, long_hits, filler=9, filler_span=(limit - 16, limit + 16))
+    case.read(20, {q: [(0, diagonal + 0x8000 + q)] for q in range(5, 20)})
+
+    case.build()
+    for q in range(limit, limit + 8):
+        case.traps.append((long_read.seed(q), 0, diagonal + 0x4000 + q))
+    case.build()
+
+    # a code off by one must not give a hit that chains with the quantizer read
+    for q in quantizer.lookups():
+        for k in range(6):
+            for step in (-1, 1):
+                codes = quantizer.codes[q - 5:q + 1]
+                if 0 <= codes[k] + step < 16:
+                    codes[k] += step
+                    bank, bucket, check = model.seed_slot(model.seed_of(codes))
+                    held = case.slots.get((bank, bucket), {}).get(check)
+                    near = held and any(abs(pos - diagonal - q) < 0x100 for _, pos in held[1])
+                    require(not near, "config: a quantizer neighbour hits near the read's diagonal")
+
+    result = case.run()
+    check_common(case, result)
+    for name in [f"hit_bank_{k}" for k in range(4)] + [f"hit_lane_{k}" for k in range(4)]:
+        require(result.stats[name] > 0, f"config: {name} never happened")
+    require(result.stats["events_past_seed_limit"] > 0, "config: read not past the seed limit")
+    require(result.stats["stray_data_words"] >= 3, "config: stray data words")
+    require(differs(case, result, slice_class=NoSeedLimit), "config: seed limit not observable")
+    require(differs(case, result, slice_class=StrictQuantizer), "config: quantizer not observable")
+    require(differs(case, result, slice_class=AnyLanes), "config: lane ranges not observable")
+    require(differs(case, result, slice_class=AnyTarget), "config: targeting not observable")
+    require(result.local[quantizer.tag].score == 16 + 8 * (len(levels) - 6), "config: quantizer read")
+    case.finish(result)
+    return case, result
+
+
+MAKERS = {
+    "workload": make_workload, "config": make_config, "chain": make_chain, "window": make_window,
+    "reads": make_reads, "queue": make_queue, "params": make_params, "merge": make_merge,
+    "rowhead": make_rowhead, "reset": make_reset,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", default=list(MAKERS))
+    parser.add_argument("--window", type=int, default=model.WINDOW_DEPTH)
+    options = parser.parse_args()
+    for name in options.names:
+        MAKERS[name](options.window)
+
+
+if __name__ == "__main__":
+    main()
