@@ -1,0 +1,43 @@
+# Testbench in Verilator, run from the repository root
+
+RTL_FILES ?= rtl/mapper_pkg.sv $(filter-out rtl/mapper_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard tb/models/*.v)
+BENCH_FILES ?= tb/mapper_slice_tb.sv
+BENCH_TOP ?= mapper_slice_tb
+BENCH_TESTS ?= workload config chain window reads queue params merge rowhead reset
+BENCH_PERIOD_NS ?= 1.111
+BENCH_DIR ?= build/bench
+
+# kit cells instantiated in the RTL (the clock gate), read as a library
+CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+BENCH_SIM := $(BENCH_DIR)/V$(BENCH_TOP)
+
+# a run passes when it prints BENCH PASS and no failure
+bench_verdict = grep -qx 'BENCH PASS' $(1) && ! grep -qE '^(BENCH FAIL|ERROR)|%Error' $(1)
+
+.PHONY: bench bench-build bench-run
+
+bench-build: $(BENCH_SIM)
+
+$(BENCH_SIM): $(RTL_FILES) $(BENCH_FILES)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -j 4 --timescale 1ns/1ps \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR) -o V$(BENCH_TOP) \
+	  $(addprefix -v ,$(CELL_MODELS)) $(RTL_FILES) $(BENCH_FILES)
+
+# one run: make bench-run TEST=reset
+bench-run: $(BENCH_SIM)
+	$(BENCH_SIM) +test=$(TEST) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$(TEST).log 2>&1; \
+	  tail -n 25 $(BENCH_DIR)/$(TEST).log; \
+	  $(call bench_verdict,$(BENCH_DIR)/$(TEST).log)
+
+bench: $(BENCH_SIM)
+	@failed=""; \
+	for test in $(BENCH_TESTS); do \
+	  log=$(BENCH_DIR)/$$test.log; \
+	  $(BENCH_SIM) +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  if $(call bench_verdict,$$log); then echo "pass $$test"; \
+	  else echo "FAIL $$test ($$log)"; failed="$$failed $$test"; fi; \
+	  grep '^FIGURE' $$log || true; \
+	done; \
+	test -z "$$failed"
