@@ -1,9 +1,9 @@
 // The chainer scores each anchor against the WINDOW_DEPTH anchors of its read
 // that came before it. Pair terms depend only on coordinates, so one evaluator
 // a window entry computes them in three stages from the window as it stood when
-// the anchor entered. Scores join them later in three more stages: the older
-// entries are compared pairwise and picked one-hot, then the second and the
-// first predecessor are added, each in the cycle after its own score is final.
+// the anchor entered. Scores join them in three more stages: the older entries
+// are compared pairwise and picked one-hot, then the second and the first
+// predecessor are added, each in the cycle after its own score is final.
 
 module chainer
   import mapper_pkg::*;

@@ -172,7 +172,7 @@ module mapper_slice_tb;
     if (test == "workload") begin
       longint figure = 0;
       if (figure_levels > 0)
-        figure = 1000 * figure_levels / longint'(figure_last - figure_first + 1);
+        figure = 1000 * figure_levels / (longint'(figure_last) - longint'(figure_first) + 1);
       $display("FIGURE events_per_kcycle %0d", figure);
     end
     if (errors == 0) begin
@@ -498,7 +498,7 @@ module mapper_slice_tb;
     rst_n = !reset_line(cycle);
     ev_in_valid = line[39];
     if (!line[39])
-      line[38:0] = {$urandom, $urandom};
+      line[38:0] = 39'({$urandom, $urandom});
     ev_in_cfg = line[38];
     ev_in_end = line[37];
     ev_in_start = line[36];
