@@ -3,7 +3,7 @@
 import collections
 from dataclasses import dataclass, field
 
-WINDOW_DEPTH = 16
+WINDOW_DEPTH = 18
 
 QUEUE_DEPTH = 32
 QUEUE_HIT_LIMIT = 30

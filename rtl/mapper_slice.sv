@@ -1,6 +1,6 @@
 // Mapper slice top level
 module mapper_slice #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 18
 ) (
   input  logic        clk,
   input  logic        rst_n,
