@@ -374,6 +374,449 @@ class UnsortedRows(model.Slice):
             model.Item.key = original
 
 
+class Tracing(model.Slice):
+    """Keeps each anchor's counting candidates by window distance, and its score, by read tag."""
+
+    trace = {}
+
+    def __init__(self, *args):
+        super().__init__(*args)
+        self.tags = {}
+
+    def level_event(self, cycle, event):
+        super().level_event(cycle, event)
+        if self.read_seq is not None:
+            self.tags[self.read_seq] = self.read_tag
+
+    def chain(self, cycle, item):
+        if item.kind != model.KIND_ANCHOR:
+            super().chain(cycle, item)
+            return
+        newest = (item.strand, item.pos, item.qidx)
+        sums = {}
+        for distance, (older, score) in enumerate(self.chainer.window, 1):
+            term = model.pair_term(older, newest, self.chainer.params)
+            if term is not None:
+                sums[distance] = score + term
+        super().chain(cycle, item)
+        self.trace.setdefault(self.tags[item.seq], []).append((newest, sums, self.chainer.window[0][1]))
+
+
+def traced(case):
+    Tracing.trace = {}
+    result = case.run(slice_class=Tracing)
+    return result, Tracing.trace
+
+
+class StaleScores(model.Slice):
+    """Older window scores read as if two anchors were always still in the score stages."""
+
+    entries = None
+    aheads = (0, 1)
+
+    def __init__(self, *args):
+        super().__init__(*args)
+        self.anchor_cycles = []
+
+    def chain(self, cycle, item):
+        if item.kind != model.KIND_ANCHOR:
+            super().chain(cycle, item)
+            return
+        ahead = sum(1 for earlier in self.anchor_cycles[-2:] if earlier >= cycle - 2)
+        self.anchor_cycles.append(cycle)
+        window = self.chainer.window
+        saved = list(window)
+        if ahead in self.aheads:
+            scores = [score for _, score in saved]
+            stale = [k >= 2 and (self.entries is None or k in self.entries) for k in range(len(saved))]
+            window.clear()
+            window.extend((anchor, scores[k - 2 + ahead] if stale[k] else score)
+                          for k, (anchor, score) in enumerate(saved))
+        super().chain(cycle, item)
+        newest = window[0]
+        window.clear()
+        window.append(newest)
+        window.extend(saved[:self.chainer.window_depth - 1])
+
+
+class CostAt(model.Slice):
+    """One unit more gap cost for the pairs at one window distance whose gap lies in a range."""
+
+    distance = 1
+    gaps = range(0)
+
+    def chain(self, cycle, item):
+        if item.kind != model.KIND_ANCHOR:
+            super().chain(cycle, item)
+            return
+        original = model.pair_term
+        order = {id(older): distance for distance, (older, _) in enumerate(self.chainer.window, 1)}
+        target, gaps = self.distance, self.gaps
+
+        def skewed(older, anchor, params):
+            term = original(older, anchor, params)
+            gap = abs((anchor[2] - older[2]) - (anchor[1] - older[1]))
+            if term is not None and order.get(id(older)) == target and gap in gaps:
+                term -= 1
+            return term
+
+        model.pair_term = skewed
+        try:
+            super().chain(cycle, item)
+        finally:
+            model.pair_term = original
+
+
+def stale_at(entry, ahead):
+    return type("StaleEntry", (StaleScores,), {"entries": (entry,), "aheads": (ahead,)})
+
+
+def cost_at(distance, gaps):
+    return type("CostAtDistance", (CostAt,), {"distance": distance, "gaps": gaps})
+
+
+# reads whose anchors reach the chainer in arrival order
+
+SCRIPT_HEAD = 9
+JUNK_LANES = 4
+
+
+class Scripts:
+    """Seeds of scripted reads, kept clear of each other.
+
+    Every scripted read starts with the same codes, whose seeds at query indices 5 to 8 give
+    sixteen strand-1 hits. They keep the sorter full until the end marker, so each later
+    strand-0 anchor leaves it in the cycle after it arrives, and the anchors that lie between
+    two others in query order lie between them in the window too. The anchor at index 9 is
+    the head, and reads that share a head share its seed.
+    """
+
+    def __init__(self, case, junk_pos):
+        self.case = case
+        self.rng = case.rng
+        self.seeds = {}
+        self.taken = {}
+        self.lanes = collections.Counter()
+        self.heads = {}
+        self.junk = {q: [(1, junk_pos)] * JUNK_LANES for q in range(5, SCRIPT_HEAD)}
+        while True:
+            self.prefix = [self.rng.randrange(16) for _ in range(SCRIPT_HEAD)]
+            wanted = self.collect(self.prefix, self.junk)
+            if wanted and len(wanted) == SCRIPT_HEAD - 5 and self.claim(wanted):
+                break
+
+    @staticmethod
+    def collect(codes, hits, first=5):
+        wanted = {}
+        for q in range(first, len(codes)):
+            seed = model.seed_of(codes[q - 5:q + 1])
+            entry = tuple(hits.get(q, ()))
+            if wanted.setdefault(seed, entry) != entry:
+                return None
+        return wanted
+
+    def fits(self, wanted):
+        lanes = collections.Counter()
+        slots = {}
+        for seed, hits in wanted.items():
+            if seed in self.seeds:
+                if self.seeds[seed] != hits:
+                    return False
+                continue
+            slot = model.seed_slot(seed)
+            if self.taken.get(slot, slots.get(slot, seed)) != seed:
+                return False
+            slots[slot] = seed
+            lanes[slot[:2]] += len(hits)
+        return all(self.lanes[key] + count <= 4 for key, count in lanes.items())
+
+    def claim(self, wanted):
+        if wanted is None or not self.fits(wanted):
+            return False
+        for seed, hits in wanted.items():
+            if seed not in self.seeds:
+                self.seeds[seed] = hits
+                slot = model.seed_slot(seed)
+                self.taken[slot] = seed
+                self.lanes[slot[:2]] += len(hits)
+        return True
+
+    def head(self, anchor):
+        if anchor not in self.heads:
+            for code in self.rng.sample(range(16), 16):
+                codes = self.prefix + [code]
+                if self.claim(self.collect(codes, {SCRIPT_HEAD: [anchor]}, first=SCRIPT_HEAD)):
+                    self.heads[anchor] = codes
+                    break
+            else:
+                raise RuntimeError(f"{self.case.name}: no free head seed")
+        return self.heads[anchor]
+
+    def family(self, anchor, length, shared, tails):
+        """Codes for reads that differ only in the hits of their last two events."""
+        head = self.head(anchor)
+        hits = {SCRIPT_HEAD: [anchor], **shared}
+        combos = [(a, b) for a in range(16) for b in range(16)]
+        for _ in range(200):
+            codes = self.grow(head, length - 2, hits, {}, range(5, length))
+            if codes is None:
+                continue
+            members = []
+            for tail in tails:
+                for pair in self.rng.sample(combos, len(combos)):
+                    full = codes + list(pair)
+                    if self.claim(self.collect(full, tail, first=length - 2)):
+                        members.append((full, {**self.junk, **hits, **tail}))
+                        break
+                else:
+                    raise RuntimeError(f"{self.case.name}: no free tail seed")
+            return members
+        raise RuntimeError(f"{self.case.name}: no free family codes")
+
+    def settle(self):
+        """Codes for every other read of the case, chosen event by event around the claimed seeds."""
+        for read in self.case.reads:
+            if not read.rollable():
+                continue
+            for _ in range(100):
+                codes = self.place(read)
+                if codes is not None:
+                    break
+            else:
+                raise RuntimeError(f"{self.case.name}: read {read.tag:05x} finds no free seeds")
+            read.fixed = dict(enumerate(codes))
+            read.codes = codes
+
+    def place(self, read):
+        return self.grow([], read.length, read.hits, read.fixed, read.lookups())
+
+    def grow(self, codes, length, hits_by_index, fixed, lookups):
+        codes = list(codes)
+        wanted = {}
+        slots = {}
+        lanes = collections.Counter()
+        for q in range(len(codes), length):
+            options = [fixed[q]] if q in fixed else self.rng.sample(range(16), 16)
+            for code in options:
+                if q < 5 or q not in lookups:
+                    break
+                seed = model.seed_of(codes[q - 5:] + [code])
+                hits = tuple(hits_by_index.get(q, ()))
+                if seed in wanted or seed in self.seeds:
+                    if wanted.get(seed, self.seeds.get(seed)) == hits:
+                        break
+                    continue
+                slot = model.seed_slot(seed)
+                if slot in self.taken or slot in slots:
+                    continue
+                if self.lanes[slot[:2]] + lanes[slot[:2]] + len(hits) > 4:
+                    continue
+                wanted[seed] = hits
+                slots[slot] = seed
+                lanes[slot[:2]] += len(hits)
+                break
+            else:
+                return None
+            codes.append(code)
+        self.claim(wanted)
+        return codes
+
+    def add(self, anchor, length, shared, tails):
+        reads = []
+        for codes, hits in self.family(anchor, length, shared, tails):
+            reads.append(self.case.read(length, hits, fixed=dict(enumerate(codes))))
+            self.case.idle(SCRIPT_GAP)
+        return reads
+
+
+SCRIPT_GAP = 12
+
+
+# gap sweep through every window distance
+
+SWEEP_LENGTH = 29
+SWEEP_ORIGIN = 0x5A5A5A0
+SWEEP_WEIGHT = 128
+
+
+def sweep_gaps(distance, limit):
+    gaps = []
+    for lead in range(12):
+        gaps.append(1 << lead | (0x9E3779B9 * distance >> 7) & ((1 << lead) - 1))
+    for coarse in range(16):
+        lead = 12 + (coarse + distance) % 4
+        fine = (37 * distance + 11 * coarse) & 0xFF
+        gaps.append(1 << lead | coarse << (lead - 4) | fine << (lead - 12))
+    for coarse, step in ((3, 14), (6, 166), (10, 238)):
+        lead = 12 + distance % 4
+        for fine in (step - 1, step):
+            gaps.append(1 << lead | coarse << (lead - 4) | fine << (lead - 12))
+    return [min(gap, limit) for gap in gaps]
+
+
+def distance_reads(scripts, origin, distance, targets, length=SWEEP_LENGTH, pause=0, lead_in=None):
+    """Reads whose last anchor sits at one window distance from the head, or from a second
+    anchor just after it, with pause events without hits before the last anchor."""
+    last = length - 1
+    span = last - SCRIPT_HEAD
+    high = origin + 0x20000
+    shared = {} if lead_in is None else {SCRIPT_HEAD + 1: [lead_in]}
+    shared.update({q: [(0, high)] for q in range(last - pause - (distance - 1), min(last - 1, last - pause))})
+    tails = []
+    for target in targets:
+        tail = {last: [(0, origin + span + target)]}
+        if distance >= 2 and pause == 0:
+            tail[last - 1] = [(0, high)]
+        tails.append(tail)
+    return scripts.add((0, origin), length, shared, tails)
+
+
+def add_gap_sweep(case, scripts, window):
+    case.params(weight=SWEEP_WEIGHT, coef=0, max_dist=0xFFFF, band=0xFFFF)
+    span = SWEEP_LENGTH - 1 - SCRIPT_HEAD
+    plan = []
+    for distance in range(1, window + 1):
+        gaps = sweep_gaps(distance, 0xFFFF - span)
+        for read, gap in zip(distance_reads(scripts, SWEEP_ORIGIN, distance, gaps), gaps):
+            plan.append((read, distance, gap))
+    return plan
+
+
+PAUSE_ORIGIN = 0x4E3C1A0
+PAUSE_LENGTH = 45
+
+
+def add_pause_sweep(case, scripts, window):
+    """The best older predecessor at every distance, reached with 0, 1 or 2 idle chainer cycles
+    before the anchor, so each entry's score is taken from every place in the score store.
+    Its own predecessor lifts it above the fillers around it. The reads are long enough for
+    the queue to drain the strand-1 hits before the pause, which it would otherwise absorb."""
+    case.params(weight=SWEEP_WEIGHT, coef=0, max_dist=0xFFFF, band=0xFFFF)
+    plan = []
+    for distance in range(1, window + 1):
+        for pause in (0, 1, 2):
+            gaps = [0, 3 + distance]
+            reads = distance_reads(scripts, PAUSE_ORIGIN, distance, gaps, PAUSE_LENGTH, pause,
+                                   lead_in=(0, PAUSE_ORIGIN + 1))
+            plan += [(read, distance, pause, gap) for read, gap in zip(reads, gaps)]
+    return plan
+
+
+def check_pause_sweep(case, result, trace, plan):
+    for read, distance, pause, gap in plan:
+        newest, sums, score, top = last_anchor(trace, read)
+        cost = model.gap_cost(gap, 0)
+        expected = {distance: 2 * SWEEP_WEIGHT + 8 - cost}
+        if distance < case.window:
+            expected[distance + 1] = 2 * SWEEP_WEIGHT - cost
+        require(sums == expected and score == top == expected[distance],
+                f"{case.name}: pause read at distance {distance}")
+        require(result.local[read.tag].score == expected[distance], f"{case.name}: pause record")
+
+
+def add_reach_sweep(case, scripts, window, max_dist=19):
+    """Pairs at dy = max_dist and one beyond, from heads whose position bits are 0101... and 1010..."""
+    case.params(weight=SWEEP_WEIGHT, coef=0, max_dist=max_dist, band=8)
+    span = SWEEP_LENGTH - 1 - SCRIPT_HEAD
+    plan = []
+    for origin in (0x5555555, 0x2AAAAAA):
+        for distance in range(1, window + 1):
+            gaps = [max_dist - span, max_dist + 1 - span]
+            for read, gap in zip(distance_reads(scripts, origin, distance, gaps), gaps):
+                plan.append((read, distance, span + gap <= max_dist))
+    return plan
+
+
+def last_anchor(trace, read):
+    anchors = [entry for entry in trace[read.tag] if entry[0][0] == 0]
+    top = max(score for _, _, score in trace[read.tag])
+    newest, sums, score = max(anchors, key=lambda entry: entry[0][2])
+    return newest, sums, score, top
+
+
+def check_gap_sweep(case, result, trace, plan):
+    leads = collections.defaultdict(set)
+    coarse = collections.defaultdict(set)
+    for read, distance, gap in plan:
+        newest, sums, score, top = last_anchor(trace, read)
+        expected = 2 * SWEEP_WEIGHT - model.gap_cost(gap, 0)
+        require(sums == {distance: expected} and score == expected == top,
+                f"{case.name}: gap {gap} at distance {distance} does not decide its read")
+        require(result.local[read.tag].score == expected, f"{case.name}: gap sweep record")
+        leads[distance].add(gap.bit_length() - 1)
+        if gap >= 16:
+            coarse[distance].add((gap << 15 >> (gap.bit_length() - 1)) >> 11 & 15)
+    for distance in leads:
+        require(leads[distance] == set(range(16)) and coarse[distance] == set(range(16)),
+                f"{case.name}: gaps at distance {distance} miss a leading one or coarse code")
+
+
+def check_reach_sweep(case, result, trace, plan):
+    for read, distance, counts in plan:
+        newest, sums, score, top = last_anchor(trace, read)
+        expected = 2 * SWEEP_WEIGHT if counts else SWEEP_WEIGHT
+        require(sums == ({distance: expected} if counts else {}) and score == top == expected,
+                f"{case.name}: reach read at distance {distance}")
+        require(result.local[read.tag].score == expected, f"{case.name}: reach record")
+
+
+# best and second-best older predecessor in chosen window slots
+
+SLOT_ORIGIN = 0x6C3A5D0
+SLOT_COEF = 0x800
+
+
+def slot_pairs(window):
+    slots = window - 1
+    pairs = {(j, j + 1) for j in range(slots - 1)}
+    pairs |= {(j, j + 8) for j in range(slots - 8)}
+    pairs |= {(0, k) for k in range(1, slots)}
+    return sorted(pairs)
+
+
+def add_slot_reads(case, scripts, window):
+    """Reads whose last anchor finds its best older predecessor in slot j and the runner-up in slot k.
+
+    Slot 0 is the weight, and slot s above it is the window entry at distance s + 2.
+    """
+    case.params(weight=SWEEP_WEIGHT, coef=SLOT_COEF, max_dist=0xFFFF, band=0xFFFF)
+    high = SLOT_ORIGIN + 0x20000
+    plan = []
+    for best, second in slot_pairs(window):
+        far = second + 2
+        last = SCRIPT_HEAD + 33
+        shared = {}
+        if best:
+            near = best + 2
+            middle = SCRIPT_HEAD + 16
+            shared[middle] = [(0, SLOT_ORIGIN + 17)]
+            shared.update({q: [(0, high)] for q in range(middle - (far - near - 1), middle)})
+            shared.update({q: [(0, high)] for q in range(last - (near - 1), last - 1)})
+            target = SLOT_ORIGIN + 34
+        else:
+            shared.update({q: [(0, high)] for q in range(last - (far - 1), last - 1)})
+            target = SLOT_ORIGIN + 35
+        tail = {last - 1: [(0, high)], last: [(0, target)]}
+        read, = scripts.add((0, SLOT_ORIGIN), last + 1, shared, [tail])
+        plan.append((read, best, second))
+    return plan
+
+
+def check_slot_reads(case, result, trace, plan):
+    for read, best, second in plan:
+        newest, sums, score, top = last_anchor(trace, read)
+        require(min(sums) >= 3, f"{case.name}: slot read has a first or second predecessor")
+        candidates = {0: SWEEP_WEIGHT, **{distance - 2: value for distance, value in sums.items()}}
+        ranked = sorted(candidates, key=lambda slot: (-candidates[slot], slot))
+        require(ranked[:2] == [best, second], f"{case.name}: slots {best} and {second} not the top two")
+        values = [candidates[slot] for slot in ranked] + [-1]
+        require(values[0] > values[1] > values[2], f"{case.name}: slots {best} and {second} tie")
+        require(model.saturate(values[0]) | model.saturate(values[1]) != model.saturate(values[0]),
+                f"{case.name}: slots {best} and {second} would hide a double pick")
+        require(score == top == result.local[read.tag].score == model.saturate(values[0]),
+                f"{case.name}: slot read record")
+
+
 # workload
 
 def make_workload(window):
@@ -497,10 +940,23 @@ def make_chain(window):
     saturating = case.read(600, {5 + 64 * k: [(0, base[10] + 5 + 64 * k)] for k in range(9)})
     case.params(weight=8, coef=0xFFF, max_dist=0xFFFF, band=0xFFFF)
     floor = case.read(12, {5: [(0, base[11])], 6: [(0, base[11] + 21)]})
+    case.idle(SCRIPT_GAP)
+
+    # every leading one, coarse code and fine step of log2(g), and both sides of
+    # max_dist, at every window distance and with positions above 2^20
+    scripts = Scripts(case, junk_pos=0x1F00000)
+    gap_plan = add_gap_sweep(case, scripts, window)
+    reach_plan = add_reach_sweep(case, scripts, window)
+    scripts.settle()
 
     case.build()
-    result = case.run()
+    result, trace = traced(case)
     check_common(case, result)
+    check_gap_sweep(case, result, trace, gap_plan)
+    check_reach_sweep(case, result, trace, reach_plan)
+    for distance, gaps in ((5, range(256, 512)), (8, range(0x3800, 0x5000)), (window, range(1 << 15, 1 << 16))):
+        require(differs(case, result, slice_class=cost_at(distance, gaps)),
+                f"chain: a cost change at distance {distance} not observable")
     local = result.local
     require(local[review.tag].score == 377, f"chain: review read scored {local[review.tag].score}")
     require(local[saturating.tag].score == 0xFFFF, "chain: no saturation at 0xFFFF")
@@ -539,9 +995,44 @@ def make_window(window):
         case.read(6)
     wrap_last = case.read(12, {9: [(0, 0x90004)]})
 
+    # A long read whose chain anchors come 3 to 6 events apart, each followed by two
+    # fillers and then by events without hits or idle cycles, so the chainer sees
+    # gaps and the best predecessor is older than the second.
+    diagonal = 0x3300000 + 10
+    periods = [5, 4, 3, 6, 5, 4, 5, 3, 4, 6, 5, 5, 4, 3, 6, 4, 5, 6, 3, 5]
+    filler = diagonal + sum(periods) + 40
+    hits = {}
+    pauses = {}
+    q = 5
+    for n, period in enumerate(periods):
+        hits[q] = [(0, diagonal + q)]
+        hits[q + 1] = [(0, filler)]
+        hits[q + 2] = [(0, filler)]
+        if n % 3 == 1:
+            pauses[q + 3] = [model.IDLE] * (1 + n % 2)
+        q += period
+    gapped = case.read(q + 1, hits, inserts=pauses)
+    case.idle(SCRIPT_GAP)
+
+    # every older slot as best, with the runner-up in a neighbouring slot, eight
+    # slots away, or under the weight
+    scripts = Scripts(case, junk_pos=0x1F00000)
+    slot_plan = add_slot_reads(case, scripts, window)
+    pause_plan = add_pause_sweep(case, scripts, window)
+    scripts.settle()
+
     case.build()
-    result = case.run()
+    result, trace = traced(case)
     check_common(case, result)
+    check_slot_reads(case, result, trace, slot_plan)
+    check_pause_sweep(case, result, trace, pause_plan)
+    require(differs(case, result, slice_class=StaleScores), "window: older score index not observable")
+    for entry in range(2, window):
+        for ahead in (0, 1):
+            require(differs(case, result, slice_class=stale_at(entry, ahead)),
+                    f"window: score of entry {entry} with {ahead} anchor(s) ahead not observable")
+    require(any(event == model.IDLE for event in case.events[gapped.start_cycle:gapped.close_cycle]),
+            "window: no idle cycle inside a read")
     local = result.local
     for distance in (1, 2, 3, window):
         require(result.stats[f"best_distance_{distance}"] > 0, f"window: distance {distance} unused")
@@ -738,7 +1229,7 @@ def make_rowhead(window):
 
     # a backlog, then short reads whose results come out close together
     case.read(40, {q: [(0, d + q) for d in diagonals] for q in range(5, 40)})
-    for n in range(12):
+    for n in range(18):
         case.read(6 if n % 3 else 7, {5: [(0, 0x91000 + 64 * n)]} if n % 2 else {})
     for n in range(10):
         case.read(20, {q: [(0, 0x92000 + 0x100 * n + q)] for q in range(5, 20, 3)})
@@ -756,8 +1247,14 @@ def make_rowhead(window):
     case.mark("flush")
     case.idle(60)
 
-    # traffic after the flush
+    # The oldest entry restarts at the allocation pointer, so flush once with every
+    # pointer bit set and once with every bit clear, and send from the row head after each.
     case.control(enable=1, head=1)
+    wrap = case.read(15, {q: [(0, 0x96000 + q)] for q in range(5, 15, 2)})
+    case.idle(60)
+    case.config(model.OP_FLUSH, 0, broadcast=1)
+    case.mark("second flush")
+    case.idle(20)
     after = [case.read(15, {q: [(0, 0x95000 + 0x100 * n + q)] for q in range(5, 15, 2)}) for n in range(6)]
     case.idle(100)
 
@@ -774,6 +1271,10 @@ def make_rowhead(window):
     require((0, Record(kept.tag, local[kept.tag].score, local[kept.tag].strand, local[kept.tag].pos))
             in result.records, "rowhead: foreign flush took effect")
     require(all(read.tag in result.local for read in after), "rowhead: traffic after flush")
+    for mark, pointer in (("flush", 31), ("second flush", 0)):
+        reserved = sum(1 for read in case.reads if read.close_cycle < case.marks[mark])
+        require(reserved % model.MERGE_ENTRIES == pointer, f"rowhead: {mark} at entry {reserved % 32}")
+    require(wrap.tag in [record.tag for _, record in result.records], "rowhead: read between the flushes")
     case.finish(result)
     return case, result
 

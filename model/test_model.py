@@ -167,3 +167,12 @@ def test_targeting():
     for event in model.config_events(model.OP_REGISTER, model.REG_WEIGHT, [40], target=6, broadcast=1):
         unit.step(0, event, west)
     assert unit.weight == 40
+
+
+def test_log2_quarter_steps():
+    # the gap sweep crosses these fine-bit values at coarse codes 3, 6 and 10
+    steps = []
+    for coarse in range(16):
+        quarters = [(model.log2_fixed(1 << 15 | coarse << 11 | fine << 3) >> 6) & 3 for fine in range(256)]
+        steps += [(coarse, fine) for fine in range(1, 256) if quarters[fine] != quarters[fine - 1]]
+    assert steps == [(3, 14), (6, 166), (10, 238)]
