@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part in it, by working concrete cases through it. A second review looked at the sorting, strand, window and merge rules, and writing the model turned up three more gaps. Every finding below is settled in ``doc/interface.rst`` or ``doc/plan.rst`` and in the model, and the last column names the bench run or check that covers it.
+The plan was reviewed against the requirements by working concrete cases through it. A second review looked at the sorting, strand, window and merge rules, and writing the model turned up three more gaps. Every finding below is settled in the interface specification or the design plan and in the model, and the last column names the bench run or check that covers it.
 
 Plan review
 -----------
@@ -20,7 +20,7 @@ Plan review
      - Placed timing on the score paths; window run (best predecessor at 1, 2, 3 and ``WINDOW_DEPTH``)
    * - With three pair-term stages the 16-entry window has shifted three times, so f(i-14) to f(i-16) are gone. Read B's anchor (9, 5004) pairs with read A's (6, 5000).
      - high
-     - The score store keeps ``WINDOW_DEPTH`` plus the pipeline depth, and pairs count only within one read.
+     - The score store shifts only when an anchor's score is final, and a count of the anchors still in the score stages picks each older score, so none is lost. The start marker empties the window, so pairs count only within one read.
      - window run (``WINDOW_DEPTH`` and ``WINDOW_DEPTH`` + 1, back-to-back reads)
    * - w 15.0, coef 0.25, f(j) 40.0, dx 10, dy 70: the pair term 10 - 17.95 is clamped to 0, so f(i) is 40.0.
      - high
@@ -33,7 +33,7 @@ Plan review
    * - Eight one-event reads fill an 8-entry table, and R9's untagged result lands in R10's entry. Skips at neighbours reorder records.
      - high
      - Reads under six events are never mapped. Entries are reserved at the closing event and results return with their index. The table has 32 entries and a flush packet.
-     - reads run (five and six events); every run asserts the table never fills; rowhead run
+     - reads run (five and six events); every run checks every record, so a filled table would fail it; rowhead run
    * - A lone reset loses buffered records and credits, and the neighbour's counter overruns. An event in the first cycle with ``rst_n`` high was lost.
      - high
      - Rows reset as a whole. The minimum reset is two cycles and the first accepting cycle is the second with ``rst_n`` high.
@@ -73,7 +73,7 @@ Second review
    * - The 16-entry table bound counted the queue, sorter and chainer but not the lag of records along the row.
      - high
      - Records take at least three cycles an instance like events, so the lag does not grow along the row. The table has 32 entries, derived in the plan.
-     - Every run asserts the table never fills; rowhead run (credits after 16 cycles)
+     - Every run checks every record, so a filled table would fail it; rowhead run (credits after 16 cycles)
    * - A flush cannot tell a lost record from one still on its way.
      - medium
      - A merge frees the matching entry and every older one, and a flush is legal only after the traffic has drained.

@@ -213,7 +213,7 @@ Flush
   A flush packet frees every entry of the table. It is legal only after the traffic has drained, that is, when every mapped read's result has been filled and no record is in flight. It releases entries whose records will never arrive, for example after the link contract below was broken.
 
 Link contract
-  The table never fills while the east end of the row returns each credit within 16 cycles of the record that used it, reads that are mapped last at least six cycles each, and the row's instances all run with the same configuration of reads. ``doc/plan.rst`` derives the bound.
+  The table never fills while the east end of the row returns each credit within 16 cycles of the record that used it, reads that are mapped last at least six cycles each, and the row's instances all run with the same configuration of reads. The design plan derives the bound (Merge table bound).
 
 Reset
 -----

@@ -3,7 +3,7 @@ Mapper slice design plan
 
 The mapper slice is the macro that a nanopore sequencing accelerator arrays 64 times, in four rows of 16. Each instance holds one shard of the reference index. Every event of every read passes through every instance of a row on a stream that enters on the west edge and leaves on the east edge three cycles later. Each instance seeds the read from the events, looks the seeds up in its shard, chains the hits and, when the read ends, merges its best chain into the record that travels east along the row on a credit-based link.
 
-The block is hardened flat as ``mapper_slice`` on ASAP7 at 900 MHz. What the ports show, and every rule that decides a record, is in ``doc/interface.rst``. This document explains how the block is built and why it is sized the way it is.
+The block is hardened flat as ``mapper_slice`` on ASAP7 at 900 MHz. What the ports show, and every rule that decides a record, is in the interface specification (Mapper slice interface). This document explains how the block is built and why it is sized the way it is.
 
 Data flow
 ---------
@@ -39,9 +39,11 @@ Diagonal sorter
 Chainer
   A start marker loads the read's parameters and empties the window. Each anchor is scored against up to ``WINDOW_DEPTH`` earlier anchors of the read, with the pair term and the gap cost of the interface specification. The pair term is signed and only ``f(j)`` plus the pair term saturates. The local result is the anchor with the highest score, the earliest on a tie.
 
-  Pair terms depend only on coordinates and are pipelined over about three stages from a copy of the window taken when the anchor enters. Scores come back later, so the score store keeps ``WINDOW_DEPTH`` entries plus the pipeline depth. A score that has just become final meets only one add, compare and select before it is registered again. Two cycles before the last stage the candidates ``f(j) + pair`` for j <= i-3 are formed and compared pairwise, one comparator a pair. One cycle before, ``f(i-2)`` plus its pair term is compared with each of them, and the pairwise results select the best older candidate one-hot. In the last stage ``f(i-1)`` plus its pair term is compared with that candidate. This last add, saturate, compare and select is the one-cycle loop of the design, and the newest anchor's coordinates fan out to every evaluator at the same time.
+  Pair terms depend only on coordinates. They are computed in three stages (distances and minimum, gap cost, pair term) by one evaluator for each window entry, from a copy of the window taken when the anchor enters. The linear part of the gap cost needs no multiplier in the evaluators: coef times ``|dx - dy|`` equals coef times the difference of the two anchors' diagonals, so each anchor carries its own product ``coef * (position - query index)`` from a single multiplier at the chainer's entry, and each evaluator subtracts two products.
 
-  The log term of the gap cost uses the leading-one position of g, a 17-entry table indexed by the four bits below it and a linear correction from the next eight bits, after the coarse table look-up of Evaluation of Functions on Microcomputers: exp(x), section 3C. For every power of two the result is exact, and elsewhere it is within 0.01 of log2(g).
+  Scores join the pair terms in three more stages. The score store holds ``WINDOW_DEPTH`` final scores and shifts when an anchor finishes, and a count of the anchors still in the score stages (0, 1 or 2) picks which stored score belongs to which window entry, so no needed score has been shifted out. A score that has just become final meets only one add, compare and select before it is registered again. Two cycles before the last stage the candidates ``f(j) + pair`` for j <= i-3 are compared pairwise, one comparator a pair, and the best of them (or the weight) is selected one-hot. One cycle before, ``f(i-2)`` plus its pair term is compared with that candidate. In the last stage ``f(i-1)`` plus its pair term is compared with the result. This last add, saturate, compare and select is the one-cycle loop of the design, and the newest anchor's coordinates fan out to every evaluator at the same time.
+
+  The log term of the gap cost follows the leading-one position of g, a 17-entry table indexed by the four bits below it and a linear correction from the next eight bits, after the coarse table look-up of Evaluation of Functions on Microcomputers: exp(x), section 3C. For every power of two the result is exact, and elsewhere it is within 0.01 of log2(g). Only the two top fraction bits of the log reach the cost after halving and truncation, so the RTL reduces the table and its correction to three comparisons on the bits below the leading one, which gives the same cost for every one of the 65,536 gaps (checked exhaustively against the model's table in the unit's own simulation).
 
 Merge and configuration
   The merge table holds 32 entries in read order. An entry is reserved with the read's tag at the event that closes a mapped read, filled when the chainer returns the result with the entry's index, and freed when the read's west record is merged (together with every older entry) or, at the row head, when the result is sent east. West records wait in a 4-entry buffer, and each freed buffer entry returns a credit.
@@ -49,30 +51,30 @@ Merge and configuration
 Pipeline
 --------
 
-The stages below follow the plan of the units. Their exact latencies are fixed by the RTL and will be filled in from simulation. No record depends on them, since every unit after the lookup sees the same event order and the queue is the only place where time decides an outcome.
+The latencies below are those of the RTL, taken from each unit's own simulation, counted from the cycle in which an event or record is offered at the west pins. No record depends on them, since every unit after the lookup sees the same event order and the queue is the only place where time decides an outcome.
 
-==============================  =========================  ==============
-Path                            Planned                    Measured
-==============================  =========================  ==============
-``ev_in`` to ``ev_out``         3 cycles, fixed            to be measured
-Event to queue entry (lookup)   about 10 cycles            to be measured
+==============================  =========================  ==========================================
+Path                            Planned                    RTL
+==============================  =========================  ==========================================
+``ev_in`` to ``ev_out``         3 cycles, fixed            3 cycles (asserted by the bench)
+Event to queue entry (lookup)   about 10 cycles            7 cycles
 Queue                           1 to 32 cycles             by occupancy
-Sorter                          1 to 16 cycles             by occupancy
-Chainer, item to result         about 6 cycles             to be measured
-Close to reservation            at most 6 cycles           to be measured
-``mg_in`` to ``mg_out``         3 cycles when not waiting  to be measured
-==============================  =========================  ==============
+Sorter                          1 to 16 cycles             by occupancy, plus 1 input register
+Chainer, item to result         about 6 cycles             8 cycles
+Close to reservation            at most 6 cycles           2 cycles
+``mg_in`` to ``mg_out``         3 cycles when not waiting  3 cycles
+==============================  =========================  ==========================================
 
 Merge table bound
 ~~~~~~~~~~~~~~~~~
 
 The table must never fill while the row keeps its link contract, so its size follows from the longest time an entry can live at the last instance of a row (instance 15).
 
-The local result of a read is ready at most 64 cycles after its closing event reaches an instance: about 10 cycles of lookup, then the end marker waits behind at most 31 items in the queue and 15 in the sorter (32 and 16 cycles), and then about 6 cycles in the chainer. The row head sends its own record at most 3 cycles after that, so the record leaves the head at most 67 cycles after the closing event left it.
+The local result of a read is ready at most 64 cycles after its closing event reaches an instance: 7 cycles of lookup, then the end marker waits behind at most 31 items in the queue and 15 in the sorter (32 cycles, and 17 with the sorter's input register), and then 8 cycles in the chainer. The row head sends its own record at most 3 cycles after that, so the record leaves the head at most 67 cycles after the closing event left it.
 
 A record then moves east at three cycles an instance, exactly like the events, so its lag behind the closing event does not grow with the instance index. It grows only when the record waits for a local result, and every instance has its result within the same 64 cycles, so the lag stays at 67 cycles. A credit stall at the east end of the row holds the records of every instance at once, so it adds once and not once for each instance. The east end returns a credit within 16 cycles, and the credit takes about 3 cycles to reach the sender, so a record waits at most about 19 cycles for a credit. With 3 cycles to merge and send, an entry at instance 15 lives at most about 67 + 19 + 3 = 89 cycles.
 
-Mapped reads close at least six cycles apart, so at most floor(89 / 6) + 1 = 15 entries are live when the next read closes and needs its own, that is 16 entries at the bound. A 16-entry table would be exactly full there, with no margin for the pipeline estimates above or for records bunched behind a slow result. With 32 entries there are 16 to spare, which covers an entry lifetime of up to about 190 cycles. Every bench run asserts that the table never fills.
+Mapped reads close at least six cycles apart, so at most floor(89 / 6) + 1 = 15 entries are live when the next read closes and needs its own, that is 16 entries at the bound. A 16-entry table would be exactly full there, with no margin for the pipeline estimates above or for records bunched behind a slow result. With 32 entries there are 16 to spare, which covers an entry lifetime of up to about 190 cycles. Every bench run checks every record against the model, which never fills a table, so a table that filled would show as a missing or unmerged record.
 
 Size
 ----
@@ -145,7 +147,7 @@ The RAMs come with a typical view only, so every figure that rests on them is an
 Reset
 -----
 
-``rst_n`` is registered once at the top and the registered copy resets every register synchronously. It must be held low for at least two cycles, and the first cycle in which the ports accept an event or a record is the second cycle with ``rst_n`` high at the pin. ``doc/interface.rst`` gives the exact cycles. The RAMs keep their contents through reset, so after a reset only the registers are written again. The chip resets a row as a whole, so both ends of every link restart together with four credits.
+``rst_n`` is registered once at the top and the registered copy resets every register synchronously. It must be held low for at least two cycles, and the first cycle in which the ports accept an event or a record is the second cycle with ``rst_n`` high at the pin. The interface specification gives the exact cycles (Reset). The RAMs keep their contents through reset, so after a reset only the registers are written again. The chip resets a row as a whole, so both ends of every link restart together with four credits.
 
 Scan
 ----

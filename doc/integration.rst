@@ -1,0 +1,105 @@
+Mapper slice integration notes
+==============================
+
+The mapper slice is hardened flat as one macro, ``mapper_slice``, which the chip places 64 times in four rows of 16. Within a row, each instance takes the event stream and the merge link on its west edge and passes both on at its east edge, so neighbours abut across a routing channel and connect straight across it. This note is for the chip team. It lists the views we hand over, where they come from, and the rules that the chip must keep at the boundary. The ports and their behaviour are specified in the Mapper slice interface.
+
+Views
+-----
+
+Every view is built from the final routed database by ``make handoff`` into ``build/mapper_slice/handoff/``.
+
+=============================  ================================================================
+File                           Contents
+=============================  ================================================================
+``mapper_slice.lef``           Abstract: outline, signal and supply pins, and obstructions
+``mapper_slice_ss.lib``        Timing model at SS (0.63 V, 100 C)
+``mapper_slice_tt.lib``        Timing model at TT
+``mapper_slice_ff.lib``        Timing model at FF
+``mapper_slice.v``             Routed netlist, without tap and filler cells
+``mapper_slice.spef``          Extracted parasitics of the routed layout
+``mapper_slice_func.sdc``      Functional mode constraints as signed off (900 MHz)
+``mapper_slice_shift.sdc``     Scan shift constraints as signed off (100 MHz)
+``pin_order.txt``              Every pin by edge, in order, with its position and layer
+=============================  ================================================================
+
+The GDS is ``build/mapper_slice/6_final.gds``. Its SRAMs are black boxes, because the kit's fakeram macros have no layout.
+
+The SPEF is extracted from the final DEF by the open tool that sign-off runs, with the kit's rules and via resistances, so it equals sign-off's own extraction. The layout tool's extraction reads about 15% more capacitance and is not used here. ASAP7 has one set of extraction rules, so one SPEF serves all three corners.
+
+The two SDC files are written back from the timer after the mode's constraints are read on the extracted layout. The port budgets in the source constraints count from the mean clock arrival at the registers, and the written files name the register that stands for that mean (``-reference_pin``), so they read in any timer that takes SDC.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session that loads only its own corner, from the functional constraints with the input driving cells left out. A driving cell on ``clk`` would otherwise be counted into every arc, and the chip counts its own tree in front of the pin. The SRAMs have only a typical view, which serves every corner with a 10% derate each way, so every arc that passes through an SRAM is an estimate at SS and FF.
+
+The models carry setup and hold of each input to ``clk``, the delay from ``clk`` to each output (early and late), the minimum period and pulse width, and the clock insertion at the pin (``min_clock_tree_path`` and ``max_clock_tree_path``) for balancing the chip's tree. Note the following when timing the chip with them:
+
+* Clock uncertainty is not in the models. The chip adds its own.
+* The clock-to-output delays are written without on-chip variation. The chip's own ``set_timing_derate -cell_delay`` (5% each way in our sign-off) applies to them, exactly as it does to the flat layout. Setup and hold already hold the slice's internal derates and are not derated again.
+* Only functional mode is modelled. Scan shift at 100 MHz is timed flat, with the netlist, the SPEF and the shift constraints.
+
+``make check-models`` holds each model to flat timing of the layout at its corner. The flat side is read by the open timer that sign-off uses, with the same SPEF and constraints, propagated clocks, and uncertainty and reconvergence credit taken out. The model side is the model placed in a one-instance wrapper and timed as the chip would time it. Every arc must agree within 10 ps or 3% of the flat figure, whichever is larger, and a port that is missing on either side fails the check. Each corner's table is kept in ``handoff/check/model_CORNER.txt``.
+
+Pins
+----
+
+All signal pins sit on three edges. The north edge has none.
+
+=====  =====  ========================================================================
+Edge   Layer  Pins
+=====  =====  ========================================================================
+West   M4     ``ev_in_*``, ``mg_in_*`` and ``mg_in_credit`` (106 pins)
+East   M4     ``ev_out_*``, ``mg_out_*`` and ``mg_out_credit`` (106 pins)
+South  M3     ``clk``, ``rst_n``, ``inst_id``, ``scan_en``, ``scan_in``, ``scan_out`` (25 pins)
+=====  =====  ========================================================================
+
+West and east pins are mirror pairs. Each west pin has its east partner at the same height and on the same layer, for example ``mg_in_tag[7]`` and ``mg_out_tag[7]``, or ``mg_in_credit`` and ``mg_out_credit``. Two abutting instances therefore connect with straight M4 wires. The pins lie in the middle band of the outline, on the M4 track pitch, with the merge link below the event stream. ``pin_order.txt`` gives one line for each height, west and east side by side, so a broken pair shows as two lines.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the vertical M7 straps of the slice's grid, which run the full height of the outline. ``pin_order.txt`` lists their positions. The slice routes signals on M1 to M7 only, and the abstract obstructs M1 to M7 over the whole outline, so M8 and M9 are free for the chip's grid, which drops its vias onto the M7 straps.
+
+The slice's own static drop is held to 3% on each rail at sign-off, with 2 mW counted for each SRAM. The chip's grid drop adds to it, so the chip must budget for both.
+
+Clock and reset
+---------------
+
+``clk`` is the only clock. Clock insertion inside the slice is at most 350 ps, with at most 80 ps of skew over every register and SRAM clock pin, at SS with extracted parasitics. These limits let one chip-level tree balance all 64 instances. The models give the insertion at each corner.
+
+``rst_n`` is synchronous and asserted low. It must be held low for at least two cycles, and the second cycle with ``rst_n`` high at the pin is the first in which the slice accepts an event or a record. The chip must reset a row as a whole, on one net released in one cycle, so that both ends of every merge link restart together with a credit counter of 4. Resetting one instance alone loses the records and credits held at its links.
+
+``inst_id`` is strapped per instance and must stay constant while the slice is out of reset.
+
+Port budgets
+------------
+
+The slice was closed against these external delays, in ps. Each counts from the mean clock arrival at the slice's registers, which the models place at the ``clk`` pin.
+
+========================================  =========  ==========  ==================
+Ports                                     Input      Output      Mode
+========================================  =========  ==========  ==================
+``ev_*``                                  500        500         functional
+``mg_*``                                  722        722         functional
+``rst_n``, ``inst_id``, ``scan_en``,      500        500         functional
+``scan_in``, ``scan_out``
+Every port                                4000       4000        scan shift
+========================================  =========  ==========  ==================
+
+The merge link crosses the channel unregistered, so the chip must keep the wire between two instances within what remains of 722 ps after the neighbour's clock-to-output delay. Every budget assumes a ``BUFx4_ASAP7_75t_R`` driver and 5 fF of load, and hold counts from zero.
+
+Link contract
+-------------
+
+The east end of each row must return every credit on ``mg_out_credit`` of its last instance within 16 cycles of the record that used it. While this holds, no merge table in the row can fill, as the Mapper slice design plan derives under Merge table bound. The row head is set by configuration, and it ignores ``mg_in_valid`` and returns no credits, so the ``mg_in_*`` inputs of the first instance in each row can be tied low.
+
+Scan
+----
+
+There are eight chains between ``scan_in`` and ``scan_out``, stitched by placement and balanced within one flop. ``scan_en`` selects shift and also forces every clock gate open. ASAP7's scan flop inverts along the chain, so the chip's test patterns must follow the inversion that the netlist shows. In functional mode ``scan_en`` must be held low.
+
+Rebuilding
+----------
+
+``make handoff`` writes every view from the final database, and ``make check-models`` then times each model against the layout. Both take the final database from ``build/mapper_slice/6_final``; set ``HANDOFF_FROM`` to the path without its extension to build from another one, such as an ECO's. The views are build products and are never committed.
