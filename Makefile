@@ -71,6 +71,7 @@ FORCE:
 # clock tree, routing and hand-off; testbench and simulation checks
 include tools/equiv.mk
 -include flow/backend.mk
+-include flow/handoff.mk
 -include tb/bench.mk
 -include tools/sim.mk
 -include tools/checks.mk
