@@ -43,6 +43,22 @@ foreach inst [$block getInsts] {
 set utilization [expr {100 * $area / ([um [$core dx]] * [um [$core dy]])}]
 verdict utilization [expr {$utilization >= 50 && $utilization <= 55}] [format "%.1f%% (50 to 55)" $utilization]
 
+# SLVT share of the standard cells, fill and taps aside, against the
+# leakage budget of 32%
+set cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [string match FILLER* $name] || [string match TAPCELL* $name] || [string match DECAP* $name]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {$cells ? 100.0 * $slvt_cells / $cells : 100.0}]
+verdict slvt [expr {$cells > 0 && $slvt_share <= 32}] [format "%.1f%% of %d cells (at most 32)" $slvt_share $cells]
+
 # RAMs: halos, keep-outs and orientations
 set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] isBlock] ? $inst : ""}
