@@ -71,8 +71,10 @@ module index_bank (
     end else begin
       match_lookup <= row_lookup;
       match_check <= row_check;
-      match_first <= bucket_entry[1:0];
-      match_count <= bucket_entry[12:10];
+      if (row_lookup) begin
+        match_first <= bucket_entry[1:0];
+        match_count <= bucket_entry[12:10];
+      end
     end
   end
 
