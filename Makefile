@@ -59,8 +59,10 @@ $(BUILD)/3_place.odb: $(BUILD)/stamps/place
 
 $(BUILD)/3_place.def $(BUILD)/3_place.v: $(BUILD)/3_place.odb
 
-check-floorplan: $(BUILD)/3_place.def
-	DEF_FILE=$< $(PNR) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/reports/check_floorplan.txt
+# the placed layout by default; the final one with FLOORPLAN_DEF=$(BUILD)/6_final.def
+FLOORPLAN_DEF ?= $(BUILD)/3_place.def
+check-floorplan: $(FLOORPLAN_DEF)
+	DEF_FILE=$< $(PNR) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/reports/check_floorplan_$(notdir $(basename $<)).txt
 
 picture: $(BUILD)/3_place.png
 $(BUILD)/3_place.png: $(BUILD)/3_place.def flow/picture.tcl
@@ -77,6 +79,10 @@ include tools/equiv.mk
 -include tools/checks.mk
 
 # every landing
-.PHONY: ci
+.PHONY: ci signoff
 ci:
 	scripts/ci.sh
+
+# the whole design from committed files to GDS, the own checks and sign-off
+signoff:
+	scripts/signoff.sh

@@ -36,9 +36,9 @@ set tap_master [$db findMaster $tap_cell]
 set site_width [expr {[[$tap_master getSite] getWidth] / double($dbu)}]
 set tap_share [expr {[$tap_master getWidth] / double($dbu) / $tap_distance}]
 
-# Outline: macros, cells with scan flops and a tenth more for the clock tree
-# and repair, and taps (one per tap distance along each row) at the target
-# utilization, core = (macros + (cells + scan) * 1.10) / (0.54 - taps), in a
+# Outline: macros, cells with scan flops and the measured growth for the clock
+# tree and repair, and taps (one per tap distance along each row) at the target
+# utilization, core = (macros + (cells + scan) * 1.07) / (0.54 - taps), in a
 # rectangle 1.5 times as tall as it is wide.
 set core_area [expr {($macro_area + ($cell_area + $scan_growth) * (1 + $layout_growth)) / ($target_utilization - $tap_share)}]
 # The height is a whole number of rows and of M4 tracks (2.16 um), so that the

@@ -21,6 +21,19 @@ source flow/scan_stitch.tcl
 # also has repair build the scan_en tree, which case analysis would else hide.
 estimate_parasitics -placement
 buffer_ports
+
+# Setup repair took out the buffers of two inst_id inputs in an earlier run,
+# which left those ports on logic with no buffer. The nets from the ports to
+# their buffers are kept as they are; the clock's is left to the tree.
+foreach port [get_ports -filter "direction == input"] {
+  if {[get_name $port] ne "clk"} {
+    set_dont_touch [get_nets -of_objects $port]
+  }
+}
+foreach port [get_ports -filter "direction == output"] {
+  set_dont_touch [get_nets -of_objects $port]
+}
+
 set_max_fanout $max_fanout [current_design]
 repair_design -case_ports
 repair_timing -setup

@@ -30,7 +30,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* SDFL*_
 # floorplan
 set site asap7sc7p5t
 set target_utilization 0.54
-set layout_growth 0.10
+# The clock tree, hold buffers and repair added 7.2% to the scan netlist's
+# cell area in the first routed run (8,517 to 9,133 um2).
+set layout_growth 0.07
 set aspect_ratio 1.5
 # A halo of 2.16 um is a whole number of rows and of sites.
 set macro_halo 2.16

@@ -17,8 +17,8 @@ FIGURES = [
     ("clock_slew_ps", "Clock slew at the registers (TT)", "ps"),
     ("utilisation_pct", "Utilization (cells, taps, RAMs over the core)", "%"),
     ("die_area_um2", "Die area", "um2"),
-    ("width_um", "Die width", "um"),
-    ("height_um", "Die height", "um"),
+    ("die_width_um", "Die width", "um"),
+    ("die_height_um", "Die height", "um"),
     ("cell_area_um2", "Standard-cell area", "um2"),
     ("placed_cells", "Placed cells", ""),
     ("ir_drop_pct", "Static IR drop, worst rail", "%"),
@@ -34,7 +34,7 @@ def main():
     figures = report.get("figures", {})
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
     dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True).stdout.strip()
-    own = [line.split(None, 1) for line in open(own_path).read().splitlines() if line.strip()]
+    own = [line.rsplit(None, 1) for line in open(own_path).read().splitlines() if line.strip()]
 
     lines = ["Sign-off summary", "================", ""]
     lines.append(f"Commit {commit}{' with uncommitted changes' if dirty else ''}. Verdict: {report.get('verdict')}.")

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Rebuilds the slice from committed files to GDS and the hand-off views, runs
+# the project's own checks and the whole sign-off, and writes the summary
+# that the README quotes.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=build/mapper_slice
+own=build/own_checks.txt
+mkdir -p build
+: > "$own"
+
+# layout to GDS
+if ! make backend; then
+  echo "layout did not reach GDS" >&2
+  exit 1
+fi
+
+check() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    echo "$name pass" >> "$own"
+  else
+    echo "$name FAIL" >> "$own"
+  fi
+}
+
+# the project's own checks
+check "floorplan, utilization, SLVT and scan targets (final layout)" \
+  make check-floorplan FLOORPLAN_DEF=$build/6_final.def
+check "equivalence of the placed netlist" make equiv
+check "clock insertion, skew and port registers" make clock-report
+check "hand-off models against flat timing" make handoff check-models
+check "four-state X check, RTL and routed netlist" make xcheck NETLIST=$build/6_final.v
+check "scan shift through every chain" make scan-shift NETLIST=$build/6_final.v
+
+# sign-off
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
+signoff run signoff/mapper_slice.toml ${SIGNOFF_ARGS:-} 2>&1 | tee build/signoff.log
+python3 scripts/summary.py build/signoff/mapper_slice/report.json "$own" build/summary.rst
