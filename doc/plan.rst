@@ -95,6 +95,24 @@ The chainer grows by roughly 2,000 cells an evaluator and its pairwise comparato
 
 At the 50,000-cell target, with about 7,000 scan flops at 0.36 um2 and the other cells at about 0.08 um2, the standard cells take about 6,000 um2, and a tenth more for the clock tree and repair makes 6,600 um2. The SRAMs take 7,022 um2 (four position RAMs of 16.72 x 84 um and four bucket RAMs of 8.36 x 42 um). At 54% utilization, counting cells and macros over the core, the core is (6,600 + 7,022) / 0.54, about 25,200 um2. A rectangle 1.5 times as tall as it is wide then has a width of sqrt(25,200 / 1.5), so the core is about 129 um by 194 um. The outline is set again from the measured cell area at RTL freeze.
 
+The RTL was frozen at commit a59331f, with ``WINDOW_DEPTH`` at 18 (the first synthesis gave 46,995 cells at 16, 48,281 at 17 and 51,528 at 18). The measured figures of the frozen design set the outline:
+
+=============================================  ==============
+Figure (run 4)                                 Value
+=============================================  ==============
+Synthesized cells, registers                   51,528, 11,452
+Standard cells with scan flops, before tree     8,517 um2
+Standard cells after tree, hold and repair      9,120 um2
+Tap cells                                         138 um2
+SRAMs                                           7,022 um2
+Core at 54%                                    30,149 um2
+Outline at 54%, 1.5 times as tall as wide      141.8 x 212.7 um
+Outline built (whole rows and M4 tracks)       142.56 x 213.84 um
+Utilization built                              53.4%
+=============================================  ==============
+
+The tree, hold buffers and repair added 7.1% to the scan netlist's cell area, and the floorplan script sizes the outline with that growth. Its height is rounded up to whole rows of 2.16 um, one of which moves the utilization by about 1.1 points.
+
 Floorplan
 ---------
 
