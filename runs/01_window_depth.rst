@@ -13,20 +13,20 @@ Depth         Cells   Registers  Area (um2)  Distance to 50,000
 
 An evaluator costs about 1,600 cells (plus the growth of the pairwise comparators), so 18 comes nearest and is the depth of record. The counts per unit at depth 16, from each unit synthesized alone:
 
-====================  ======  =====
-Unit                  Cells   Flops
-====================  ======  =====
-event path               321    120
-configuration decoder  1,403    598
-seed packer            1,964    507
-hasher                   336     57
-index bank (each)        202     15
-anchor queue           5,214  2,195
-diagonal sorter        6,803  1,546
-merge unit             7,304  2,545
-chainer (depth 16)    22,277  3,459
-chainer (depth 20)    28,675  4,179
-====================  ======  =====
+======================  ======  =====
+Unit                    Cells   Flops
+======================  ======  =====
+event path                 321    120
+configuration decoder    1,403    598
+seed packer              1,964    507
+hasher                     336     57
+index bank (each)          202     15
+anchor queue             5,214  2,195
+diagonal sorter          6,803  1,546
+merge unit               7,304  2,545
+chainer (depth 16)      22,277  3,459
+chainer (depth 20)      28,675  4,179
+======================  ======  =====
 
 The unit counts were taken with each unit alone, so they do not add up exactly to the slice's count. The queue, sorter and merge unit hold more flops than the plan estimated (66-bit queue items, the diagonal group stored in every sorter entry, and a merge table of 32 entries where the plan assumed 16). The chainer is smaller than the plan's 36,000 cells because each anchor carries one coefficient product, so no evaluator needs a multiplier.
 

@@ -29,7 +29,7 @@ Standard-cell area (no fill or taps)       9,133 um2
 Placed cells                               58,110
 Static IR drop, worst rail                 0.44% (3.1 mV)
 Power on the workload (TT)                 45.7 mW
-Router violations, DRC markers beyond stock  0, 0
+Router violations, extra DRC markers       0, 0
 =========================================  ===================
 
 The project's own checks all passed on this layout: the floorplan, utilization, SLVT (5.0%) and scan targets, the equivalence of the placed netlist, the clock report (insertion 285 ps and skew 37 ps with the layout tool's own extraction), the hand-off models at SS, TT and FF, the four-state X check on the RTL and on the routed netlist, and the scan shift through all eight chains.

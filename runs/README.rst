@@ -3,13 +3,14 @@ Runs
 
 One line for each run that decided something, newest last. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the RAMs and the clock uncertainty; before the clock tree it is taken with ideal clocks and estimated wires. Each run has a short record beside this file. From run 3 on the figures are sign-off's, with extracted parasitics, over both modes and the SS, TT and FF corners, and the DRC count is the markers beyond those of a stock block. ``signoff.csv`` is written by sign-off itself (``signoff run --record``) and holds the figures that its record check compares later runs with.
 
-====  ==========================  =================  ========  =======  =========  ========  ===========  ==============================
-Run   Record                      Stage reached      WNS (ps)  TNS      Hold (ps)  Overflow  DRC count    Area
-====  ==========================  =================  ========  =======  =========  ========  ===========  ==============================
-1     ``01_window_depth.rst``     synthesis          n/a       n/a      n/a        n/a       n/a          51,528 cells, 14,641 um2
-2     ``02_first_placement.rst``  detailed place     +13.9     0        +25.7      n/a       n/a          55,053 cells, 8,850 um2, 51.5%
-3     ``03_first_signoff.rst``    sign-off           +40.0     0        +8.8       0         0            58,110 cells, 9,133 um2, 52.4%
-4     ``04_signoff_pass.rst``     sign-off           +44.5     0        +8.8       0         0            57,737 cells, 9,120 um2, 53.4%
-====  ==========================  =================  ========  =======  =========  ========  ===========  ==============================
+====  ==============================  =================  ========  =======  =========  ========  ===========  ==============================
+Run   Record                          Stage reached      WNS (ps)  TNS      Hold (ps)  Overflow  DRC count    Area
+====  ==============================  =================  ========  =======  =========  ========  ===========  ==============================
+1     ``01_window_depth.rst``         synthesis          n/a       n/a      n/a        n/a       n/a          51,528 cells, 14,641 um2
+2     ``02_first_placement.rst``      detailed place     +13.9     0        +25.7      n/a       n/a          55,053 cells, 8,850 um2, 51.5%
+3     ``03_first_signoff.rst``        sign-off           +40.0     0        +8.8       0         0            58,110 cells, 9,133 um2, 52.4%
+4     ``04_signoff_pass.rst``         sign-off           +44.5     0        +8.8       0         0            57,737 cells, 9,120 um2, 53.4%
+5     ``05_signoff_confirmed.rst``    sign-off           +44.5     0        +8.8       0         0            57,737 cells, 9,120 um2, 53.4%
+====  ==============================  =================  ========  =======  =========  ========  ===========  ==============================
 
 The synthesis area is the synthesis report's own figure, which includes the eight RAMs. Placed areas count standard cells alone, and the percentage is sign-off's utilization (cells, taps and RAMs over the core).
