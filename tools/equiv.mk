@@ -12,4 +12,5 @@ equiv: $(BUILD)/3_place.v
 	python3 tools/equiv_netlist.py $(BUILD)/3_place.v $(EQUIV_RUN)/in/net.v scan_out
 	cp -r $(BUILD)/stages $(EQUIV_RUN)/in/stages
 	sed -e 's#@NLDM@#$(NLDM)#' -e 's#@THREADS@#$(THREADS)#' $(EQUIV_JOB) > $(EQUIV_RUN)/job.yaml
-	cd $$(readlink -f $(EQUIV_RUN)) && $(EQUIV) job.yaml 2>&1 | tee run.log
+	@cd $$(readlink -f $(EQUIV_RUN)) && $(EQUIV) job.yaml 2>&1 | tee run.log \
+	  || { echo "FAIL: the placed netlist was not proved equal to the RTL ($(EQUIV_RUN)/run.log)"; exit 1; }
