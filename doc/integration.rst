@@ -6,7 +6,7 @@ The mapper slice is hardened flat as one macro, ``mapper_slice``, which the chip
 Views
 -----
 
-Every view is built from the final routed database by ``make handoff`` into ``build/mapper_slice/handoff/``.
+Every view is built from the final routed database by ``make handoff`` into ``build/mapper_slice/handoff/``. The abstract, the three timing models, the two SDC files and the pin order are also committed in ``views/`` (copied there by ``make views``), and every whole sign-off run holds those copies equal to the views it has just built. The netlist, the SPEF and the GDS are too large to commit and are rebuilt by ``make gds handoff``. Each view's first line says that it is generated and by which target.
 
 =============================  ================================================================
 File                           Contents

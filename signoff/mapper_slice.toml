@@ -32,3 +32,21 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 workload = "test=workload"
+
+# Hand-off views, committed in views/ by make views, equal to the ones just
+# built from the final layout
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/mapper_slice/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/mapper_slice/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/mapper_slice/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "views/pin_order.txt"
+built = "build/mapper_slice/handoff/pin_order.txt"
