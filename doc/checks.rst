@@ -1,7 +1,7 @@
 The project's own checks
 ========================
 
-Sign-off judges function, logic, timing, layout and the decks. The checks below cover what it does not measure, and each was run once on a deliberately bad input, in a scratch copy, to see it fail. None of these bad inputs is kept in the repository.
+Sign-off judges function, logic, timing, layout and the decks. The checks below cover what it does not measure, and each was run once on a deliberately bad input, in a scratch copy, to see it fail. Eight of those bad inputs are kept in ``tests/faults/`` (marked in the table), and sign-off's ``faults`` check plants each of them on every whole run and requires its check to pass without it and fail with it; the others were run by hand once and are not kept.
 
 =============================================  ============================================  ====================================================================
 Check                                          Holds                                         Seen to fail on
@@ -13,16 +13,16 @@ Case generator (``model/make_cases.py``)       every listed case really occurs  
 Model tests (``model/test_model.py``)          fixed-point rules, hash, queue and sorter     the review example's expected score changed from 257 to 256
 Flow through placement                         no unmatched SDC query, no unconstrained      an SDC with ``ev_outt_*``, an SDC without the output delays of
                                                endpoint, legal RAMs, connected supplies      ``ev_out_*``, RAM channels of -6 um, a grid without the RAM straps
-Floorplan check (``make check-floorplan``)     utilization, SLVT share, RAMs, mirror pins,   ``ev_out_level[3]`` moved by 96 nm, one SI pin disconnected, a
+Floorplan check (``make check-floorplan``)     utilization, SLVT share, RAMs, mirror pins,   ``ev_out_level[3]`` moved by 96 nm (kept), one SI pin disconnected, a
                                                layers, eight balanced chains                 utilization band of 55 to 60%, an SLVT limit of 4%
-Equivalence (``make equiv``)                   placed netlist equal to the RTL               a netlist with one inverter swapped for a buffer
-Clock report (``make clock-report``)           insertion 350 ps, skew 80 ps, port            the placed layout (no tree), and limits of 10 ps skew and 5 ps offset
+Equivalence (``make equiv``)                   placed netlist equal to the RTL               a netlist with one inverter swapped for a buffer (kept)
+Clock report (``make clock-report``)           insertion 350 ps, skew 80 ps, port            the placed layout (no tree, kept), and limits of 10 ps skew and 5 ps offset
                                                registers within 30 ps of the mean
 Global route                                   no overflow before detailed routing           a layer adjustment of 0.93
 Final DRC                                      no router violation                           an M5 stripe added as a short
-Corner models (``make check-models``)          every arc within 10 ps or 3%                  one setup arc raised by 20 ps, one output pin removed, no flat table
-Four-state X check (``make xcheck``)           no unknown control output after reset         an RTL copy without the reset of the merge unit's credit counter
-Scan shift (``make scan-shift``)               a pattern through all eight chains            one SI rewired, one clock gate's SE tied low, a wrong chain length
+Corner models (``make check-models``)          every arc within 10 ps or 3%                  one setup arc raised by 20 ps (kept), one output pin removed, no flat table
+Four-state X check (``make xcheck``)           no unknown control output after reset         an RTL copy without the reset of the merge unit's credit counter (kept)
+Scan shift (``make scan-shift``)               a pattern through all eight chains            one SI rewired (kept), one clock gate's SE tied low (kept), one scan flop's clock tied low (kept), a wrong chain length
 =============================================  ============================================  ====================================================================
 
 The four-state X check also found a real fault in the routed netlist of an earlier run: a scan chain ended on a register of an index bank that reloaded the bucket RAM's unknown output every cycle, so ``scan_out[0]`` was unknown after reset. The bank now loads that register only on a lookup.

@@ -50,3 +50,59 @@ built = "build/mapper_slice/handoff/*.sdc"
 [[rebuilt]]
 committed = "views/pin_order.txt"
 built = "build/mapper_slice/handoff/pin_order.txt"
+
+# The project's own checks, each planted with a bad input from tests/faults/.
+# The damaged file is given to its check with make -o, so that make takes it
+# as it is and rebuilds nothing in front of it.
+[[fault]]
+name = "pin_off_mirror"
+build = "python3 tests/faults/move_pin.py build/mapper_slice/6_final.def ev_out_level[3] 96"
+command = "make -o build/mapper_slice/6_final.def check-floorplan FLOORPLAN_DEF=build/mapper_slice/6_final.def"
+says = "ev_out_level[3] at 125.292 on M4"
+
+[[fault]]
+name = "clock_report_without_tree"
+build = "cp build/mapper_slice/3_place.def build/mapper_slice/6_final.def"
+command = "make -o build/mapper_slice/6_final.def clock-report"
+says = "the layout has no clock tree"
+needs = ["build/mapper_slice/3_place.def"]
+
+[[fault]]
+name = "model_arc_raised"
+build = "python3 tests/faults/raise_arc.py build/mapper_slice/handoff/mapper_slice_ss.lib ev_in_level[0] 20"
+command = "make -o build/mapper_slice/handoff/check/flat_ss.tcl -o build/mapper_slice/handoff/mapper_slice_ss.lib check-models-ss"
+says = "FAIL"
+
+[[fault]]
+name = "credit_counter_unreset"
+patch = "tests/faults/credit_reset.patch"
+command = "make xcheck-rtl"
+says = "XCHECK FAIL"
+
+[[fault]]
+name = "scan_input_rewired"
+build = "python3 tests/faults/rewire_si.py build/mapper_slice/6_final.v"
+command = "make scan-shift NETLIST=build/mapper_slice/6_final.v"
+says = "SCAN TRACE FAIL"
+needs = ["build/mapper_slice/6_final.v"]
+
+[[fault]]
+name = "gate_test_enable_low"
+build = "python3 tests/faults/gate_se_low.py build/mapper_slice/6_final.v"
+command = "make scan-shift NETLIST=build/mapper_slice/6_final.v"
+says = "SCAN TRACE FAIL"
+needs = ["build/mapper_slice/6_final.v"]
+
+[[fault]]
+name = "flop_clock_stuck"
+build = "python3 tests/faults/flop_clock_stuck.py build/mapper_slice/6_final.v"
+command = "make scan-shift NETLIST=build/mapper_slice/6_final.v"
+says = "SCAN SHIFT FAIL"
+needs = ["build/mapper_slice/6_final.v"]
+
+[[fault]]
+name = "inverter_to_buffer"
+build = "python3 tests/faults/swap_inverter.py build/mapper_slice/3_place.v"
+command = "make -o build/mapper_slice/3_place.v equiv"
+says = "FAIL: the placed netlist was not proved equal to the RTL"
+needs = ["build/mapper_slice/3_place.v", "build/mapper_slice/stages"]
