@@ -11,6 +11,7 @@ Run   Record                          Stage reached      WNS (ps)  TNS      Hold
 3     ``03_first_signoff.rst``        sign-off           +40.0     0        +8.8       0         0            58,110 cells, 9,133 um2, 52.4%
 4     ``04_signoff_pass.rst``         sign-off           +44.5     0        +8.8       0         0            57,737 cells, 9,120 um2, 53.4%
 5     ``05_signoff_confirmed.rst``    sign-off           +44.5     0        +8.8       0         0            57,737 cells, 9,120 um2, 53.4%
+6     ``06_views_and_faults.rst``     sign-off           +44.5     0        +8.8       0         0            57,737 cells, 9,120 um2, 53.4%
 ====  ==============================  =================  ========  =======  =========  ========  ===========  ==============================
 
 The synthesis area is the synthesis report's own figure, which includes the eight RAMs. Placed areas count standard cells alone, and the percentage is sign-off's utilization (cells, taps and RAMs over the core).
