@@ -1,16 +1,21 @@
-# Equivalence of the placed netlist with the RTL. The checker takes no path
-# through a link and no input in its own folder, so it runs in the real
-# folder with its inputs in in/.
-EQUIV_RUN := $(BUILD)/equiv
+# Equivalence of a netlist with the RTL: the placed one by default, the final
+# one with make equiv-final. The checker takes no path through a link and no
+# input in its own folder, so it runs in the real folder with its inputs in in/.
+EQUIV_RUN ?= $(BUILD)/equiv
+EQUIV_NETLIST ?= $(BUILD)/3_place.v
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS := $(NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(NLDM)/fakeram7_256x32.lib $(NLDM)/fakeram_256x128.lib
-equiv: $(BUILD)/3_place.v
+equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_RUN)
 	mkdir -p $(EQUIV_RUN)/in
 	$(SYNTH_REF) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_RUN)/in/ref.findings -o $(EQUIV_RUN)/in/ref.v $(RTL)
-	python3 tools/equiv_netlist.py $(BUILD)/3_place.v $(EQUIV_RUN)/in/net.v scan_out
+	python3 tools/equiv_netlist.py $(EQUIV_NETLIST) $(EQUIV_RUN)/in/net.v scan_out
 	cp -r $(BUILD)/stages $(EQUIV_RUN)/in/stages
 	sed -e 's#@NLDM@#$(NLDM)#' -e 's#@THREADS@#$(THREADS)#' $(EQUIV_JOB) > $(EQUIV_RUN)/job.yaml
 	@cd $$(readlink -f $(EQUIV_RUN)) && $(EQUIV) job.yaml 2>&1 | tee run.log \
-	  || { echo "FAIL: the placed netlist was not proved equal to the RTL ($(EQUIV_RUN)/run.log)"; exit 1; }
+	  || { echo "FAIL: $(EQUIV_NETLIST) was not proved equal to the RTL ($(EQUIV_RUN)/run.log)"; exit 1; }
+
+.PHONY: equiv-final
+equiv-final: $(BUILD)/6_final.v
+	$(MAKE) equiv EQUIV_NETLIST=$< EQUIV_RUN=$(BUILD)/equiv_final
