@@ -15,7 +15,7 @@ Flow through placement                         no unmatched SDC query, no uncons
                                                endpoint, legal RAMs, connected supplies      ``ev_out_*``, RAM channels of -6 um, a grid without the RAM straps
 Floorplan check (``make check-floorplan``)     utilization, SLVT share, RAMs, mirror pins,   ``ev_out_level[3]`` moved by 96 nm (kept), one SI pin disconnected, a
                                                layers, eight balanced chains                 utilization band of 55 to 60%, an SLVT limit of 4%
-Equivalence (``make equiv``)                   placed netlist equal to the RTL               a netlist with one inverter swapped for a buffer (kept)
+Equivalence (``make equiv``, ``equiv-final``)  placed and final netlists equal to the RTL    a netlist with one inverter swapped for a buffer (kept, placed netlist)
 Clock report (``make clock-report``)           insertion 350 ps, skew 80 ps, port            the placed layout (no tree, kept), and limits of 10 ps skew and 5 ps offset
                                                registers within 30 ps of the mean
 Global route                                   no overflow before detailed routing           a layer adjustment of 0.93

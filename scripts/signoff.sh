@@ -31,6 +31,7 @@ check() {
 check "floorplan, utilization, SLVT and scan targets (final layout)" \
   make check-floorplan FLOORPLAN_DEF=$build/6_final.def
 check "equivalence of the placed netlist" make equiv
+check "equivalence of the final netlist" make equiv-final
 check "clock insertion, skew and port registers" make clock-report
 check "hand-off models against flat timing" make handoff check-models
 check "four-state X check, RTL and routed netlist" make xcheck NETLIST=$build/6_final.v

@@ -104,5 +104,5 @@ needs = ["build/mapper_slice/6_final.v"]
 name = "inverter_to_buffer"
 build = "python3 tests/faults/swap_inverter.py build/mapper_slice/3_place.v"
 command = "make -o build/mapper_slice/3_place.v equiv"
-says = "FAIL: the placed netlist was not proved equal to the RTL"
+says = "FAIL: build/mapper_slice/3_place.v was not proved equal to the RTL"
 needs = ["build/mapper_slice/3_place.v", "build/mapper_slice/stages"]
