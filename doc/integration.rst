@@ -41,6 +41,26 @@ The models carry setup and hold of each input to ``clk``, the delay from ``clk``
 
 ``make check-models`` holds each model to flat timing of the layout at its corner. The flat side is read by the open timer that sign-off uses, with the same SPEF and constraints, propagated clocks, and uncertainty and reconvergence credit taken out. The model side is the model placed in a one-instance wrapper and timed as the chip would time it. Every arc must agree within 10 ps or 3% of the flat figure, whichever is larger, and a port that is missing on either side fails the check. Each corner's table is kept in ``handoff/check/model_CORNER.txt``.
 
+Size
+----
+
+The outline is 142.56 um wide and 213.84 um tall (30,485 um2), and the core fills it. The figures below are from ``make area-report`` on the final layout of run 6 (commit 2082e1b), in um2.
+
+==================================  ========  =========
+Kind                                Cells     Area
+==================================  ========  =========
+From synthesis (resized or not)     50,446    8,526.5
+Port buffers                        225       17.1
+Setup and slew repair               3,748     265.9
+Hold repair                         2,577     197.7
+Clock tree                          741       112.9
+Standard cells, all                 57,737    9,120.1
+Taps                                4,704     137.2
+SRAMs                               8         7,022.4
+==================================  ========  =========
+
+Standard cells, taps and SRAMs fill 53.4% of the core; fill and decap cells take the rest of the rows. At exactly 54% and the same aspect ratio of 1.5 the outline would be 141.77 by 212.65 um (30,148 um2). The floorplan sizes the outline before the clock tree, from the synthesized cells, the scan flops and a measured growth of 7%, and rounds the height up to a multiple of 2.16 um (eight rows); one such step moves the utilization by about 1.1 points.
+
 Pins
 ----
 

@@ -4,7 +4,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 BACKEND_COMMON := $(FLOW_COMMON) $(SDC_FILE)
 
-.PHONY: cts route final gds clock-report layout-picture eco eco-gds backend
+.PHONY: cts route final gds clock-report area-report layout-picture eco eco-gds backend
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
@@ -61,6 +61,13 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/merge_gds.py
 clock-report: $(BUILD)/6_final.def
 	DEF_FILE=$< REPORT_FILE=$(BUILD)/reports/6_final_clock.txt $(PNR) scripts/clock_report.tcl > $(BUILD)/6_final_clock.log 2>&1 || { tail -n 15 $(BUILD)/6_final_clock.log; exit 1; }
 	cat $(BUILD)/reports/6_final_clock.txt
+
+# area by kind of cell, and the outline that the target utilization gives
+area-report: $(BUILD)/6_final.def
+	mkdir -p $(BUILD)/reports
+	DEF_FILE=$< REPORT_FILE=$(BUILD)/reports/6_final_area.txt openroad -no_splash -exit scripts/area_report.tcl \
+	  > $(BUILD)/6_final_area.log 2>&1 || { tail -n 15 $(BUILD)/6_final_area.log; exit 1; }
+	cat $(BUILD)/reports/6_final_area.txt
 
 $(BUILD)/6_final.png: $(BUILD)/6_final.def flow/picture_final.tcl
 	DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture_final.tcl > $(BUILD)/6_final_picture.log 2>&1

@@ -33,6 +33,7 @@ check "floorplan, utilization, SLVT and scan targets (final layout)" \
 check "equivalence of the placed netlist" make equiv
 check "equivalence of the final netlist" make equiv-final
 check "clock insertion, skew and port registers" make clock-report
+check "area by kind of cell, and the outline at the target utilization" make area-report
 check "hand-off models against flat timing" make handoff check-models
 check "four-state X check, RTL and routed netlist" make xcheck NETLIST=$build/6_final.v
 check "scan shift through every chain" make scan-shift NETLIST=$build/6_final.v
