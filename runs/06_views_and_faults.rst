@@ -54,3 +54,13 @@ Sign-off (run 6, commit 2082e1b)
 Figures: setup +44.5 ps, hold +8.8 ps, insertion 279 ps, skew 32 ps, 53.4% utilization, 45.7 mW, IR drop 0.48%, 57,737 placed cells, 9,120 um2 of standard cells. The project's own checks all passed on the same layout. The whole run, own checks included, took 11 minutes on the already built layout.
 
 Notes that sign-off printed and that stay true of this layout: the RTL against the final netlist is compared with ``scan_en`` at 0, and 26 of its 35,190 compare points (bits of the chainer's window products) rest on 20,000 random cycles rather than a proof; the DRC deck ran on 66 of the die's 330 windows; RAM paths, power and IR drop rest on the RAMs' typical-only view.
+
+Later the same session
+----------------------
+
+Two more own checks were added (the final netlist's equivalence and the area report), and ``make signoff`` on commit e8f7b89 passed again on the same layout: SIGNOFF PASS, 31 checks passed, all eight own checks passed. The DRC deck was then run on four more draws of windows (``signoff run --only drc --seed 2`` to ``5``, each 66 of the 330 windows), and each passed::
+
+    PASS  drc          3 of 3 items passed, 705 s
+            note: the deck ran on 66 of the die's 330 windows; --seed draws others
+
+How many distinct windows the five draws cover together was not counted.
