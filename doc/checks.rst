@@ -1,7 +1,7 @@
 The project's own checks
 ========================
 
-Sign-off judges function, logic, timing, layout and the decks. The checks below cover what it does not measure, and each was run once on a deliberately bad input, in a scratch copy, to see it fail. Eight of those bad inputs are kept in ``tests/faults/`` (marked in the table), and sign-off's ``faults`` check plants each of them on every whole run and requires its check to pass without it and fail with it; the others were run by hand once and are not kept.
+Sign-off judges function, logic, timing, layout and the decks. The checks below cover what it does not measure, and each was run once on a deliberately bad input, in a scratch copy, to see it fail. Nine bad inputs are kept in ``tests/faults/`` (marked in the table), and sign-off's ``faults`` check plants each of them on every whole run and requires its check to pass without it and fail with it; the others were run by hand once and are not kept.
 
 =============================================  ============================================  ====================================================================
 Check                                          Holds                                         Seen to fail on
@@ -9,6 +9,7 @@ Check                                          Holds                            
 Bench (``tb/``)                                event latency of exactly three cycles,        a stand-in with a four-cycle event path, one flipped event bit, one
                                                every record, credits, reset rules            flipped score bit, a send without credit, an extra credit pulse,
                                                                                              event outputs left on in reset, and the first accepting cycle ignored
+Merge table assertion (``rtl/merge_unit.sv``)  the table never fills in any bench run          a table that reports itself full at two entries (kept)
 Case generator (``model/make_cases.py``)       every listed case really occurs               a west record sent 5 cycles after its read closed
 Model tests (``model/test_model.py``)          fixed-point rules, hash, queue and sorter     the review example's expected score changed from 257 to 256
 Flow through placement                         no unmatched SDC query, no unconstrained      an SDC with ``ev_outt_*``, an SDC without the output delays of

@@ -33,7 +33,7 @@ Plan review
    * - Eight one-event reads fill an 8-entry table, and R9's untagged result lands in R10's entry. Skips at neighbours reorder records.
      - high
      - Reads under six events are never mapped. Entries are reserved at the closing event and results return with their index. The table has 32 entries and a flush packet.
-     - reads run (five and six events); every run checks every record, so a filled table would fail it; rowhead run
+     - reads run (five and six events); an assertion in the merge unit stops any run in which the table fills; rowhead run
    * - A lone reset loses buffered records and credits, and the neighbour's counter overruns. An event in the first cycle with ``rst_n`` high was lost.
      - high
      - Rows reset as a whole. The minimum reset is two cycles and the first accepting cycle is the second with ``rst_n`` high.
@@ -73,7 +73,7 @@ Second review
    * - The 16-entry table bound counted the queue, sorter and chainer but not the lag of records along the row.
      - high
      - Records take at least three cycles an instance like events, so the lag does not grow along the row. The table has 32 entries, derived in the plan.
-     - Every run checks every record, so a filled table would fail it; rowhead run (credits after 16 cycles)
+     - An assertion in the merge unit stops any bench run in which the table fills; rowhead run (credits after 16 cycles)
    * - A flush cannot tell a lost record from one still on its way.
      - medium
      - A merge frees the matching entry and every older one, and a flush is legal only after the traffic has drained.

@@ -74,7 +74,7 @@ The local result of a read is ready at most 64 cycles after its closing event re
 
 A record then moves east at three cycles an instance, exactly like the events, so its lag behind the closing event does not grow with the instance index. It grows only when the record waits for a local result, and every instance has its result within the same 64 cycles, so the lag stays at 67 cycles. A credit stall at the east end of the row holds the records of every instance at once, so it adds once and not once for each instance. The east end returns a credit within 16 cycles, and the credit takes about 3 cycles to reach the sender, so a record waits at most about 19 cycles for a credit. With 3 cycles to merge and send, an entry at instance 15 lives at most about 67 + 19 + 3 = 89 cycles.
 
-Mapped reads close at least six cycles apart, so at most floor(89 / 6) + 1 = 15 entries are live when the next read closes and needs its own, that is 16 entries at the bound. A 16-entry table would be exactly full there, with no margin for the pipeline estimates above or for records bunched behind a slow result. With 32 entries there are 16 to spare, which covers an entry lifetime of up to about 190 cycles. Every bench run checks every record against the model, which never fills a table, so a table that filled would show as a missing or unmerged record.
+Mapped reads close at least six cycles apart, so at most floor(89 / 6) + 1 = 15 entries are live when the next read closes and needs its own, that is 16 entries at the bound. A 16-entry table would be exactly full there, with no margin for the pipeline estimates above or for records bunched behind a slow result. With 32 entries there are 16 to spare, which covers an entry lifetime of up to about 190 cycles. The case generator requires that the model's table never fills in any case, and an assertion in the merge unit stops any bench run in which the RTL's table fills. A filled table would also show as a missing record wherever the lost local result would have won the merge.
 
 Size
 ----
@@ -95,7 +95,7 @@ The chainer grows by roughly 2,000 cells an evaluator and its pairwise comparato
 
 At the 50,000-cell target, with about 7,000 scan flops at 0.36 um2 and the other cells at about 0.08 um2, the standard cells take about 6,000 um2, and a tenth more for the clock tree and repair makes 6,600 um2. The SRAMs take 7,022 um2 (four position RAMs of 16.72 x 84 um and four bucket RAMs of 8.36 x 42 um). At 54% utilization, counting cells and macros over the core, the core is (6,600 + 7,022) / 0.54, about 25,200 um2. A rectangle 1.5 times as tall as it is wide then has a width of sqrt(25,200 / 1.5), so the core is about 129 um by 194 um. The outline is set again from the measured cell area at RTL freeze.
 
-The RTL was frozen at commit a59331f, with ``WINDOW_DEPTH`` at 18 (the first synthesis gave 46,995 cells at 16, 48,281 at 17 and 51,528 at 18). The measured figures of the frozen design set the outline:
+The RTL was frozen at commit a59331f, with ``WINDOW_DEPTH`` at 18 (the first synthesis gave 46,995 cells at 16, 48,281 at 17 and 51,528 at 18). Since then the merge unit has gained one assertion (its table never fills), which adds no logic. The measured figures of the frozen design set the outline:
 
 =============================================  ==============
 Figure (run 4)                                 Value

@@ -71,6 +71,14 @@ module merge_unit
   assign reserve_entry = alloc_pointer;
   assign reserve_fire = reserve_valid & !table_full;
 
+  // While the row keeps its link contract the table never fills (the merge
+  // table bound of the plan), so a full table in simulation is a broken bound.
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!table_full) else $error("merge table full");
+    end
+  end
+
   // fill
   result_t                  result_in;
   logic                     fill_fire;

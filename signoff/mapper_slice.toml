@@ -106,3 +106,9 @@ build = "python3 tests/faults/swap_inverter.py build/mapper_slice/3_place.v"
 command = "make -o build/mapper_slice/3_place.v equiv"
 says = "FAIL: build/mapper_slice/3_place.v was not proved equal to the RTL"
 needs = ["build/mapper_slice/3_place.v", "build/mapper_slice/stages"]
+
+[[fault]]
+name = "table_two_entries"
+patch = "tests/faults/table_two_entries.patch"
+command = "make bench-run TEST=workload"
+says = "merge table full"
