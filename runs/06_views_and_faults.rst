@@ -64,3 +64,9 @@ Two more own checks were added (the final netlist's equivalence and the area rep
             note: the deck ran on 66 of the die's 330 windows; --seed draws others
 
 How many distinct windows the five draws cover together was not counted.
+
+Commit c6d079d then added the assertion that the merge table never fills, which the plan's verification asks of every bench run and which the bench did not have. Its synthesized netlist equals the previous one byte for byte, so every layout stage was kept. ``make signoff`` on c6d079d passed with nine planted faults::
+
+    PASS  faults       9 of 9 items passed, 97 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS mapper_slice: 31 passed; not applicable: frozen, antenna, levels
