@@ -6,7 +6,7 @@ The mapper slice is hardened flat as one macro, ``mapper_slice``, which the chip
 Views
 -----
 
-Every view is built from the final routed database by ``make handoff`` into ``build/mapper_slice/handoff/``. The abstract, the three timing models, the two SDC files and the pin order are also committed in ``views/`` (copied there by ``make views``), and every whole sign-off run holds those copies equal to the views it has just built. The netlist, the SPEF and the GDS are too large to commit and are rebuilt by ``make gds handoff``. Each view's first line says that it is generated and by which target.
+Every view is built from the final routed database by ``make handoff`` into ``build/mapper_slice/handoff/``. The abstract, the three timing models, the two SDC files and the pin order are also committed in ``views/`` (copied there by ``make views``), and every whole sign-off run holds those copies equal to the views it has just built. The netlist, the SPEF and the GDS are too large to commit and are rebuilt by ``make gds handoff``. Each committed view's first line says that it is generated and by which target.
 
 =============================  ================================================================
 File                           Contents
@@ -44,7 +44,7 @@ The models carry setup and hold of each input to ``clk``, the delay from ``clk``
 Size
 ----
 
-The outline is 142.56 um wide and 213.84 um tall (30,485 um2), and the core fills it. The figures below are from ``make area-report`` on the final layout of run 6 (commit 2082e1b), in um2.
+The outline is 142.56 um wide and 213.84 um tall (30,485 um2), and the core fills it. The figures below are from ``make area-report`` (added in commit e8f7b89) on the final layout of run 6, in um2.
 
 ==================================  ========  =========
 Kind                                Cells     Area
@@ -122,4 +122,4 @@ There are eight chains between ``scan_in`` and ``scan_out``, stitched by placeme
 Rebuilding
 ----------
 
-``make handoff`` writes every view from the final database, and ``make check-models`` then times each model against the layout. Both take the final database from ``build/mapper_slice/6_final``; set ``HANDOFF_FROM`` to the path without its extension to build from another one, such as an ECO's. The views are build products and are never committed.
+``make handoff`` writes every view from the final database, and ``make check-models`` then times each model against the layout. Both take the final database from ``build/mapper_slice/6_final``; set ``HANDOFF_FROM`` to the path without its extension to build from another one, such as an ECO's. ``make views`` then copies the committed views into ``views/``.

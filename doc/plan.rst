@@ -43,7 +43,7 @@ Chainer
 
   Scores join the pair terms in three more stages. The score store holds ``WINDOW_DEPTH`` final scores and shifts when an anchor finishes, and a count of the anchors still in the score stages (0, 1 or 2) picks which stored score belongs to which window entry, so no needed score has been shifted out. A score that has just become final meets only one add, compare and select before it is registered again. Two cycles before the last stage the candidates ``f(j) + pair`` for j <= i-3 are compared pairwise, one comparator a pair, and the best of them (or the weight) is selected one-hot. One cycle before, ``f(i-2)`` plus its pair term is compared with that candidate. In the last stage ``f(i-1)`` plus its pair term is compared with the result. This last add, saturate, compare and select is the one-cycle loop of the design, and the newest anchor's coordinates fan out to every evaluator at the same time.
 
-  The log term of the gap cost follows the leading-one position of g, a 17-entry table indexed by the four bits below it and a linear correction from the next eight bits, after the coarse table look-up of Evaluation of Functions on Microcomputers: exp(x), section 3C. For every power of two the result is exact, and elsewhere it is within 0.01 of log2(g). Only the two top fraction bits of the log reach the cost after halving and truncation, so the RTL reduces the table and its correction to three comparisons on the bits below the leading one, which gives the same cost for every one of the 65,536 gaps (checked exhaustively against the model's table in the unit's own simulation).
+  The log term of the gap cost follows the leading-one position of g, a 17-entry table indexed by the four bits below it and a linear correction from the next eight bits, after the coarse table look-up of Evaluation of Functions on Microcomputers: exp(x), section 3C. For every power of two the result is exact, and elsewhere it is within 0.01 of log2(g). Only the two top fraction bits of the log reach the cost after halving and truncation, so the RTL reduces the table and its correction to three comparisons on the bits below the leading one, which gives the same cost as the table. The chain run covers every leading-one position and coarse code at every window distance through the whole slice; no exhaustive check over all 65,536 gaps has been run.
 
 Merge and configuration
   The merge table holds 32 entries in read order. An entry is reserved with the read's tag at the event that closes a mapped read, filled when the chainer returns the result with the entry's index, and freed when the read's west record is merged (together with every older entry) or, at the row head, when the result is sent east. West records wait in a 4-entry buffer, and each freed buffer entry returns a credit.
@@ -51,7 +51,7 @@ Merge and configuration
 Pipeline
 --------
 
-The latencies below are those of the RTL, taken from each unit's own simulation, counted from the cycle in which an event or record is offered at the west pins. No record depends on them, since every unit after the lookup sees the same event order and the queue is the only place where time decides an outcome.
+The latencies below are those of the RTL, counted from the cycle in which an event or record is offered at the west pins. No unit has a simulation of its own, so the RTL column is not backed by a separate measurement. No record depends on them, since every unit after the lookup sees the same event order and the queue is the only place where time decides an outcome.
 
 ==============================  =========================  ==========================================
 Path                            Planned                    RTL
@@ -100,7 +100,7 @@ The RTL was frozen at commit a59331f, with ``WINDOW_DEPTH`` at 18 (the first syn
 =============================================  ==============
 Figure (run 4)                                 Value
 =============================================  ==============
-Synthesized cells, registers                   51,528, 11,452
+Synthesized cells, registers                   50,588, 11,452
 Standard cells with scan flops, before tree     8,517 um2
 Standard cells after tree, hold and repair      9,120 um2
 Tap cells                                         138 um2
@@ -111,25 +111,25 @@ Outline built (whole rows and M4 tracks)       142.56 x 213.84 um
 Utilization built                              53.4%
 =============================================  ==============
 
-The tree, hold buffers and repair added 7.1% to the scan netlist's cell area, and the floorplan script sizes the outline with that growth. Its height is rounded up to whole rows of 2.16 um, one of which moves the utilization by about 1.1 points.
+The tree, hold buffers and repair added 7.1% to the scan netlist's cell area, and the floorplan script sizes the outline with that growth. Its height is rounded up to steps of 2.16 um (eight rows), one of which moves the utilization by about 1.1 points.
 
 Floorplan
 ---------
 
-Data flows west to east, and every SRAM has its pins on one vertical edge (on M4), so each bank's two RAMs face a shared channel that holds the bank logic.
+Data flows west to east, and every SRAM has its pins on one vertical edge (on M4), so each bank's two RAMs face a shared channel that holds the bank logic. The regions below are those of the built outline (142.56 by 213.84 um).
 
 ==================  ============  ============  ==============================================================
 Region              x (um)        y (um)        Contents
 ==================  ============  ============  ==============================================================
-North bank block    0 to 80       110 to 194    Banks 0 and 1
-Middle band         0 to 80       84 to 110     West port registers, seed packer, hasher, configuration decoder, middle event register
-South bank block    0 to 80       0 to 84       Banks 2 and 3, mirrored about x
-East logic          80 to 129     0 to 194      Anchor queue, sorter, chainer, merge, east port registers
+North bank block    0 to 80.5     129.8 to 214  Banks 0 and 1
+Middle band         0 to 80.5     84 to 129.8   West port registers, seed packer, hasher, configuration decoder, middle event register
+South bank block    0 to 80.5     0 to 84       Banks 2 and 3, mirrored about x
+East logic          80.5 to 143   0 to 214      Anchor queue, sorter, chainer, merge, east port registers
 ==================  ============  ============  ==============================================================
 
 In the north block, from the west edge, sit the position RAM of bank 0 (flipped so its pins face east), a 13 um channel, the bucket RAM of bank 0 (pins west), a gap, the bucket RAM of bank 1 (pins east), a 13 um channel and the position RAM of bank 1 (pins west). The south block is the same, mirrored. Macros sit flush with the die edges, with halos for taps and pin access.
 
-The west and east pins lie in the middle band as mirror pairs, at equal height and on the same layer. The port registers of both links are placed within about 20 um of their pins, because the merge port leaves only 359 ps inside the macro at each end. Clock, reset, scan and ``inst_id`` pins use the south edge. The event stream crosses over the RAMs on M5 to M7. On the estimates the east logic is the densest region (about 57%), so the queue and sorter may move into the middle band if placement shows congestion there.
+The west and east pins lie in the middle band as mirror pairs, at equal height and on the same layer. The port registers of both links should sit close to their pins, because the merge port leaves only 359 ps inside the macro at each end. The flow leaves them to the placer and timing repair, and their distance from the pins has not been measured; sign-off's port budgets are met. Clock, reset, scan and ``inst_id`` pins use the south edge. The event stream crosses over the RAMs on M5 to M7. On the estimates the east logic is the densest region (about 57%), so the queue and sorter may move into the middle band if placement shows congestion there.
 
 Clocking
 --------

@@ -8,7 +8,7 @@ What changed since run 5
 
 * The hand-off views (abstract, SS, TT and FF models, both modes' SDC files, pin order) are committed in ``views/``, and sign-off's ``rebuilt`` check holds them equal to the views that the run builds: 7 of 7 equal.
 * Eight bad inputs of the project's own checks are kept in ``tests/faults/`` and planted by sign-off's ``faults`` check on every whole run: 8 of 8 caught, each check passing on the clean copy.
-* No RTL, constraint or layout setting changed, so the figures are run 4's: sign-off's record check found all 15 within 2% (they are equal).
+* No RTL, constraint or layout setting changed, so the figures are run 4's: sign-off's record check found all 13 recorded figures within 2% (they are equal).
 
 Sign-off (run 6, commit 2082e1b)
 --------------------------------
