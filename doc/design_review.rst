@@ -73,7 +73,7 @@ Second review
    * - The 16-entry table bound counted the queue, sorter and chainer but not the lag of records along the row.
      - high
      - Records take at least three cycles an instance like events, so the lag does not grow along the row. The table has 32 entries, derived in the plan.
-     - An assertion in the merge unit stops any bench run in which the table fills; rowhead run (credits after 16 cycles)
+     - An assertion in the merge unit stops any bench run in which the table fills; rowhead run (each credit returned 17 cycles after its record)
    * - A flush cannot tell a lost record from one still on its way.
      - medium
      - A merge frees the matching entry and every older one, and a flush is legal only after the traffic has drained.

@@ -198,7 +198,7 @@ reads         Reads of five and six events, reads without anchors, a start that 
 queue         Queue drops, markers kept beside a drop, the sorter full and flushing
 params        Parameter writes while the previous read is in the sorter, disabling and enabling in mid-read
 merge         Both arrival orders, ties, records without an entry, a missing west record
-rowhead       Row head sending in order, credits returned after 16 cycles, a flush after drain and traffic after it
+rowhead       Row head sending in order, credits returned 17 cycles after each record (D = 16, one cycle beyond the row's contract), a flush after drain and traffic after it
 reset         Two resets in mid-traffic, an event and a record in the first accepting cycle
 ============  ==================================================================================
 
@@ -207,7 +207,7 @@ The files are ``$readmemh`` text, one hexadecimal value a line, with the number 
 =================  =======  =========================================================================
 File               Digits   Line
 =================  =======  =========================================================================
-``setup.hex``      2, 4     ``inst_id``, then the east credit delay D (a credit returns D cycles after the record's cycle, 0 meaning the next cycle)
+``setup.hex``      2, 4     ``inst_id``, then the east credit delay D (a credit returns D + 1 cycles after the record's cycle, so 0 means the next cycle)
 ``events.hex``     11       One line a cycle: [40] ``rst_n`` low, [39] valid, [38] cfg, [37] end, [36] start, [35:16] tag, [15:0] level
 ``west.hex``       24       [95:64] earliest cycle, [63:0] record
 ``expected.hex``   17       [67:64] segment, [63:0] record

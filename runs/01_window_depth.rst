@@ -1,7 +1,7 @@
 Window depth from the first synthesis
 =====================================
 
-The plan sets ``WINDOW_DEPTH`` from the first synthesis count, within 12 to 20, to bring the slice nearest 50,000 cells. We synthesized the whole slice with the project's synthesis script (``tools/synth.tcl``, slow corner, RVT, LVT and SLVT, registers kept) at three depths. Nothing else changed between the runs.
+The plan sets ``WINDOW_DEPTH`` from the first synthesis count, within 12 to 20, to bring the slice nearest 50,000 cells. We synthesized the whole slice with the project's synthesis script (``tools/synth.tcl``, slow corner, RVT, LVT and SLVT, registers kept) at three depths. Nothing else changed between the runs. The synthesis script was committed later and changed before it was, so these counts cannot be repeated from the repository: the committed script gives 50,596 cells at depth 18 on the frozen RTL (sign-off counts 50,588). Depths 17 and 19 were not synthesized again with the committed script, so the choice of 18 rests on the counts above.
 
 ============  ======  =========  ==========  ==================
 Depth         Cells   Registers  Area (um2)  Distance to 50,000
