@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned 50,000 placed cells; the ceiling is twice that
+# planned 50,000 placed cells, set at twice that because synthesis settings
+# alone move the count by half
 cells = 100000
 
 [limits]
@@ -73,3 +74,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_events_per_kcycle"
 min = 1000
+
+# die cost across 64 copies: the outline at 54% utilization of the 16,280 um2
+# of standard cells, taps and SRAMs in the signed-off layout at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 30148
