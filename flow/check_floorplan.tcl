@@ -29,19 +29,39 @@ proc um {value} {
   expr {$value / double($dbu)}
 }
 
-# utilization
-# The outline is sized for 54% once the clock tree and hold repair have added
-# their cells, about two to three points. With the outline's steps of one
-# row pitch, a placed layout between 50% and 55% lands within two points of
-# the target.
+# Outline and utilization. The final layout (6_final) must reach the target
+# of 54%, counting standard cells, taps, spare cells and SRAMs over the core,
+# and fill aside. A placed layout still lacks the clock tree and the hold
+# buffers, about 1.5 points, so it is held to 52% only.
+set final [string match *6_final* [file tail $def_file]]
+set limits_file signoff/mapper_slice.limits.toml
+set goal ""
+if {![catch {open $limits_file} file]} {
+  regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} [read $file] -> goal
+  close $file
+}
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set die_area [expr {$die_width * $die_height}]
+if {$goal eq ""} {
+  verdict outline 0 "no die_area_um2 goal found in $limits_file"
+} else {
+  verdict outline [expr {$die_area <= $goal}] [format "die %.3f x %.3f um, %.1f um2 (goal at most %s)" $die_width $die_height $die_area $goal]
+}
+verdict aspect [expr {2 * [$die dy] == 3 * [$die dx]}] [format "height %.3f um is 1.5 times the width" $die_height]
+set step [expr {round(2.16 * $dbu)}]
+verdict height [expr {[$die dy] % $step == 0}] [format "height %.3f um is a whole number of 2.16 um steps" $die_height]
+
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match FILLER* [$master getName]]} continue
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100 * $area / ([um [$core dx]] * [um [$core dy]])}]
-verdict utilization [expr {$utilization >= 50 && $utilization <= 55}] [format "%.1f%% (50 to 55)" $utilization]
+set floor [expr {$final ? 54.0 : 52.0}]
+verdict utilization [expr {$utilization >= $floor && $utilization <= 58}] \
+  [format "%.2f%% of the core (%s layout: %.0f to 58)" $utilization [expr {$final ? "final" : "placed"}] $floor]
 
 # SLVT share of the standard cells, fill and taps aside, against the
 # leakage budget of 32%
@@ -221,7 +241,7 @@ proc source_of {net} {
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
     lassign [source_of [[$inst findITerm SE] getNet]] kind from inversions
     if {$kind ne "port" || $from ne "scan_en" || $inversions % 2} {
@@ -255,6 +275,39 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 verdict chains [expr {[llength $lengths] == 8 && $spread <= 1 && [tcl::mathop::+ {*}$lengths] == $scan_flops}] \
   "lengths $lengths of $scan_flops scan flops"
+
+# spare cells: fixed, untouchable, inputs on their group's tie, flops on clk
+set spare_cells 0
+set spare_groups {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_g([0-9]+)_} $name -> group]} continue
+  incr spare_cells
+  if {$group ni $spare_groups} {
+    lappend spare_groups $group
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    verdict spares 0 "$name is [$inst getPlacementStatus], not fixed"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    set net_name [expr {$net eq "NULL" ? "nothing" : [$net getName]}]
+    set want [expr {$pin eq "CLK" ? "clk" : "spare_g${group}_low"}]
+    if {$pin eq "CLK"} {
+      set ok [expr {[lrange [source_of $net] 0 1] eq {port clk}}]
+    } else {
+      set ok [expr {$net_name eq $want}]
+    }
+    if {!$ok} {
+      verdict spares 0 "$name/$pin is on $net_name, not on the $want net"
+    }
+  }
+}
+set expected_groups [expr {[tcl::mathop::* {*}$spare_grid_east] + [tcl::mathop::* {*}$spare_grid_band]}]
+verdict spares [expr {[llength $spare_groups] == $expected_groups && $spare_cells == $expected_groups * [llength $spare_group]}] \
+  "$spare_cells spare cells in [llength $spare_groups] groups (settings: $expected_groups of [llength $spare_group])"
 
 puts "floorplan check: $misses misses"
 exit [expr {$misses > 0}]

@@ -36,24 +36,35 @@ set tap_master [$db findMaster $tap_cell]
 set site_width [expr {[[$tap_master getSite] getWidth] / double($dbu)}]
 set tap_share [expr {[$tap_master getWidth] / double($dbu) / $tap_distance}]
 
+# spare cells
+set spare_area 0.0
+foreach cell $spare_group {
+  set master [$db findMaster ${cell}_ASAP7_75t_$spare_flavour]
+  set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set spare_groups [expr {[tcl::mathop::* {*}$spare_grid_east] + [tcl::mathop::* {*}$spare_grid_band]}]
+set spare_area [expr {$spare_area * $spare_groups}]
+
 # Outline: macros, cells with scan flops and the measured growth for the clock
-# tree and repair, and taps (one per tap distance along each row) at the target
-# utilization, core = (macros + (cells + scan) * 1.07) / (0.54 - taps), in a
-# rectangle 1.5 times as tall as it is wide.
-set core_area [expr {($macro_area + ($cell_area + $scan_growth) * (1 + $layout_growth)) / ($target_utilization - $tap_share)}]
+# tree and repair, spare cells, and taps (one per tap distance along each row)
+# at the target utilization, core = (macros + (cells + scan) * 1.07 + spares)
+# / (0.54 - taps), in a rectangle exactly 1.5 times as tall as it is wide.
+set core_area [expr {($macro_area + ($cell_area + $scan_growth) * (1 + $layout_growth) + $spare_area) / ($target_utilization - $tap_share)}]
 # The height is a whole number of rows and of M4 tracks (2.16 um), so that the
-# north RAMs end at the core's edge with their pins on tracks. The width is the
-# nearest whole number of sites.
-set height [expr {ceil(sqrt($core_area * $aspect_ratio) / 2.16) * 2.16}]
+# north RAMs end at the core's edge with their pins on tracks. It is rounded
+# down, so that the utilization lands at the target or just above it. The
+# width is then not a whole number of sites, and the rows end short of the
+# east edge by less than one site.
+set height [expr {floor(sqrt($core_area * $aspect_ratio) / 2.16) * 2.16}]
 set ram_height [expr {[[$db findMaster fakeram_256x128] getHeight] / double($dbu)}]
 if {$height < 2 * $ram_height + $middle_band} {
   puts "outline: set by the middle band, not by the utilization"
   set height [expr {ceil((2 * $ram_height + $middle_band) / 2.16) * 2.16}]
 }
-set width [format %.3f [expr {round($height / $aspect_ratio / $site_width) * $site_width}]]
+set width [format %.3f [expr {$height / $aspect_ratio}]]
 set height [format %.3f $height]
-puts [format "outline: cells %.0f um2, scan %.0f, macros %.0f, core %.0f um2, %.3f x %.3f um" \
-  $cell_area $scan_growth $macro_area $core_area $width $height]
+puts [format "outline: cells %.0f um2, scan %.0f, spares %.0f, macros %.0f, core %.0f um2, %.3f x %.3f um" \
+  $cell_area $scan_growth $spare_area $macro_area $core_area $width $height]
 
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site $site
 source $platform/openRoad/make_tracks.tcl
@@ -111,6 +122,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 source flow/pdn.tcl
+
+source flow/spares.tcl
 
 # West and east pins are mirror pairs at one height, spread over the band
 # between the bank blocks.

@@ -3,7 +3,7 @@
 # the west half of its stripe and back down the east half, so that it starts
 # and ends near the south edge. Each SDFH passes QN to the next SI, so the data
 # inverts at every stage; shift only moves bits, and the scan test accounts for
-# the inversion.
+# the inversion. Spare flops stay out of the chains.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -15,7 +15,7 @@ proc center {inst} {
 
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend flops [list $inst {*}[center $inst]]
   }
 }

@@ -45,6 +45,13 @@ set south_pin_layer M3
 set side_pin_margin 2.0
 set south_pin_pitch 1.44
 
+# spare cells for metal-only ECOs, one group for each cell of a grid over the
+# east logic and one over the middle band
+set spare_group {TIELOx1 INVx2 INVx2 BUFx2 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AO22x1 SDFHx1 SDFHx1}
+set spare_flavour R
+set spare_grid_east {3 6}
+set spare_grid_band {3 2}
+
 # power grid
 set top_supply_layer M7
 set strap_width(M5) 0.12

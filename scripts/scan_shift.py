@@ -15,6 +15,8 @@ PASS_CELLS = [
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 REGISTER = re.compile(r"^(SDF[HL]x|DFF|DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICGx")
+# Spare flops have their inputs tied for a later ECO and stay out of the chains.
+SPARE = re.compile(r"^spare_g\d+_")
 
 TOKEN = re.compile(
     r"\\\S+"                                  # escaped identifier
@@ -201,6 +203,8 @@ def main():
     graph = Graph(instances, aliases, port_bits)
     faults = []
 
+    spares = [i for i in instances if SPARE.match(i.name)]
+    instances = [i for i in instances if not SPARE.match(i.name)]
     registers = {i.name for i in instances if REGISTER.match(i.master)}
     plain_registers = sorted(i.name for i in instances if REGISTER.match(i.master) and not SCAN_FLOP.match(i.master))
     if plain_registers:
@@ -264,7 +268,8 @@ def main():
         faults.append(f"{len(missing)} of {len(registers)} registers are in no chain, such as {missing[0]}")
     if lengths and max(lengths) - min(lengths) > arguments.balance:
         faults.append(f"chain lengths differ by {max(lengths) - min(lengths)} flops")
-    print(f"registers {len(registers)}, in chains {sum(lengths)}")
+    spare_registers = sum(1 for i in spares if REGISTER.match(i.master))
+    print(f"registers {len(registers)}, in chains {sum(lengths)}, spare flops outside the chains {spare_registers}")
 
     with open(arguments.plusargs, "w") as output:
         output.write(f"+chains={arguments.chains}\n")

@@ -58,7 +58,7 @@ built = "build/mapper_slice/handoff/pin_order.txt"
 name = "pin_off_mirror"
 build = "python3 tests/faults/move_pin.py build/mapper_slice/6_final.def ev_out_level[3] 96"
 command = "make -o build/mapper_slice/6_final.def check-floorplan FLOORPLAN_DEF=build/mapper_slice/6_final.def"
-says = "ev_out_level[3] at 125.292 on M4"
+says = "ev_out_level[3] at 121.932 on M4"
 
 [[fault]]
 name = "clock_report_without_tree"
