@@ -12,6 +12,7 @@ SORTER_READS = 8
 MERGE_ENTRIES = 32
 WEST_BUFFER = 4
 LINK_CREDITS = 4
+CREDIT_LIST = 0xFFFF
 MIN_MAPPED_EVENTS = 6
 MAX_SEED_INDEX = 65535
 DIAGONAL_GROUP_SHIFT = 8
@@ -306,6 +307,7 @@ class Slice:
         self.west_arrivals = collections.defaultdict(list)
         self.east_credit = LINK_CREDITS
         self.east_returns = collections.Counter()
+        self.east_last_return = -1
         self.west_credit_pulses = collections.Counter()
         self.sent = []
 
@@ -562,7 +564,14 @@ class Slice:
     def send(self, cycle, record):
         self.east_credit -= 1
         out_cycle = cycle + HOP_DELAY - 1
-        self.east_returns[out_cycle + 1 + self.credit_delay] += 1
+        if isinstance(self.credit_delay, int):
+            delay = self.credit_delay
+        else:
+            delay = self.credit_delay[len(self.sent)]
+
+        # The east end returns one credit a cycle, oldest first, so a long delay holds back the later credits too.
+        self.east_last_return = max(out_cycle + 1 + delay, self.east_last_return + 1)
+        self.east_returns[self.east_last_return] += 1
         self.sent.append((out_cycle, record))
 
     # one cycle
@@ -690,8 +699,11 @@ def write_hex(path, values, digits):
 
 
 def write_case(folder, inst_id, credit_delay, events, west_records, result):
+    listed = not isinstance(credit_delay, int)
     with open(f"{folder}/setup.hex", "w") as handle:
-        handle.write(f"{2:08x}\n{inst_id:02x}\n{credit_delay:04x}\n")
+        handle.write(f"{2:08x}\n{inst_id:02x}\n{CREDIT_LIST if listed else credit_delay:04x}\n")
+    if listed:
+        write_hex(f"{folder}/credits.hex", credit_delay, 4)
     write_hex(f"{folder}/events.hex", [event.encode() for event in events], 11)
     write_hex(f"{folder}/west.hex",
               [earliest << 64 | record.encode() for earliest, record in west_records], 24)

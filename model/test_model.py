@@ -176,3 +176,13 @@ def test_log2_quarter_steps():
         quarters = [(model.log2_fixed(1 << 15 | coarse << 11 | fine << 3) >> 6) & 3 for fine in range(256)]
         steps += [(coarse, fine) for fine in range(1, 256) if quarters[fine] != quarters[fine - 1]]
     assert steps == [(3, 14), (6, 166), (10, 238)]
+
+
+# east end
+
+def test_listed_credits_return_one_a_cycle():
+    unit = model.Slice(0, model.blank_rams(), [20, 0, 0, 5])
+    for cycle in range(4):
+        unit.send(cycle, model.Record(cycle, 0, 0, 0))
+    assert sorted(unit.east_returns) == [23, 24, 25, 26]
+    assert all(count == 1 for count in unit.east_returns.values())
