@@ -54,7 +54,8 @@
       "+test=params",
       "+test=merge",
       "+test=rowhead",
-      "+test=reset"
+      "+test=reset",
+      "+test=credits"
     ]
   },
   "spec": "doc/plan.rst",

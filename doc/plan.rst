@@ -200,6 +200,7 @@ params        Parameter writes while the previous read is in the sorter, disabli
 merge         Both arrival orders, ties, records without an entry, a missing west record
 rowhead       Row head sending in order, credits returned 17 cycles after each record (D = 16, one cycle beyond the row's contract), a flush after drain and traffic after it
 reset         Two resets in mid-traffic, an event and a record in the first accepting cycle
+credits       Credits returned at random delays within the row's contract, in bursts, and now and then held for 40 to 100 cycles beyond it (the model's table peaks at 19 of 32 entries), at the row head and at an ordinary instance
 ============  ==================================================================================
 
 The files are ``$readmemh`` text, one hexadecimal value a line, with the number of following lines on the first line (8 digits). Cycle 0 is the first accepting cycle after the bench's own initial reset.
@@ -207,7 +208,8 @@ The files are ``$readmemh`` text, one hexadecimal value a line, with the number 
 =================  =======  =========================================================================
 File               Digits   Line
 =================  =======  =========================================================================
-``setup.hex``      2, 4     ``inst_id``, then the east credit delay D (a credit returns D + 1 cycles after the record's cycle, so 0 means the next cycle)
+``setup.hex``      2, 4     ``inst_id``, then the east credit delay D (a credit returns D + 1 cycles after the record's cycle, so 0 means the next cycle), or FFFF when ``credits.hex`` gives it
+``credits.hex``    4        D of each record sent east since the last reset, in order. The east end returns one credit a cycle, oldest first
 ``events.hex``     11       One line a cycle: [40] ``rst_n`` low, [39] valid, [38] cfg, [37] end, [36] start, [35:16] tag, [15:0] level
 ``west.hex``       24       [95:64] earliest cycle, [63:0] record
 ``expected.hex``   17       [67:64] segment, [63:0] record

@@ -1279,6 +1279,81 @@ def make_rowhead(window):
     return case, result
 
 
+# east end returning credits at random
+
+def random_credit_delays(rng, count, hold_every):
+    """Delays of 0 to 15 spread evenly or gathered into bursts, and now and then a hold
+    of 40 to 100 cycles, far beyond the row's contract."""
+    delays = []
+    since_hold = 0
+    while len(delays) < count:
+        if since_hold >= hold_every:
+            delays += [rng.randint(40, 100)] + [rng.randrange(16) for _ in range(3)]
+            since_hold = 0
+        elif rng.random() < 0.4:
+            delays += [rng.randint(8, 15)] + [0] * rng.randint(2, 4)
+        else:
+            delays += [rng.randrange(16) for _ in range(rng.randint(4, 10))]
+        since_hold += 1
+    return delays[:count]
+
+
+def make_credits(window):
+    case = Case("credits", inst_id=0x1A, seed=21, window=window)
+    case.setup(weight=64, coef=0, max_dist=0xFFFF, band=8, head=1)
+    rng = case.rng
+
+    def traffic(count, origin):
+        reads = []
+        for n in range(count):
+            length = rng.randint(6, 10)
+            hits = {q: [(0, origin + 0x100 * n + q)] for q in range(5, length) if q == 5 or rng.random() < 0.5}
+            reads.append(case.read(length, hits))
+        return reads
+
+    # the row head sending its own results
+    own = traffic(80, 0x30000)
+    case.idle(300)
+
+    # an ordinary instance merging and passing west records
+    case.control(enable=1, head=0)
+    case.mark("ordinary")
+    merged = traffic(300, 0x60000)
+    case.idle(100)
+
+    case.build()
+    local = case.run().local
+    passed = 0
+    earliest = 0
+    for n, read in enumerate(merged):
+        earliest = max(earliest, read.close_cycle + rng.randint(40, 60))
+        delay = earliest - read.close_cycle
+        score = local[read.tag].score + rng.choice((-8, 0, 8))
+        case.west_after(read, delay, score, n % 2, 0x4000 + n)
+        if n % 8 == 0:
+            for _ in range(rng.randint(4, 8)):
+                case.west_after(read, delay, rng.randrange(1 << 16), rng.randrange(2),
+                                rng.randrange(1 << 27), tag=UNUSED_TAG + passed)
+                passed += 1
+    case.build()
+    case.credit_delay = random_credit_delays(rng, 4096, 10)
+    result = case.run()
+    sent = len(result.records)
+    case.credit_delay = case.credit_delay[:sent]
+
+    # The holds break the link contract, so the table bound of the plan does not cover them.
+    # Keep the model's peak at 24 entries, leaving 8 for latencies where the RTL differs.
+    check_common(case, result)
+    require(result.stats["table_peak"] <= 24, f"credits: table peak {result.stats['table_peak']} leaves no margin")
+    require(result.stats["east_credit_waits"] >= 500, "credits: too few credit stalls")
+    require(result.stats["passed"] == passed, "credits: records without an entry")
+    require(result.stats["merge_local_wins"] > 0 and result.stats["merge_west_wins"] > 0, "credits: winners")
+    last_own = max(cycle for cycle, record in result.segments[0]["sent"] if record.tag in {read.tag for read in own})
+    require(last_own + 20 < case.marks["ordinary"], "credits: row head bit changed with records in flight")
+    case.finish(result)
+    return case, result
+
+
 # reset in mid-traffic
 
 def make_reset(window):
@@ -1482,7 +1557,7 @@ def make_config(window):
 MAKERS = {
     "workload": make_workload, "config": make_config, "chain": make_chain, "window": make_window,
     "reads": make_reads, "queue": make_queue, "params": make_params, "merge": make_merge,
-    "rowhead": make_rowhead, "reset": make_reset,
+    "rowhead": make_rowhead, "reset": make_reset, "credits": make_credits,
 }
 
 

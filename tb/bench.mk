@@ -3,7 +3,7 @@
 RTL_FILES ?= rtl/mapper_pkg.sv $(filter-out rtl/mapper_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard tb/models/*.v)
 BENCH_FILES ?= tb/mapper_slice_tb.sv
 BENCH_TOP ?= mapper_slice_tb
-BENCH_TESTS ?= workload config chain window reads queue params merge rowhead reset
+BENCH_TESTS ?= workload config chain window reads queue params merge rowhead reset credits
 BENCH_PERIOD_NS ?= 1.111
 BENCH_DIR ?= build/bench
 

@@ -6,6 +6,9 @@ module mapper_slice_tb;
   localparam int EVENT_LINES = 131072;
   localparam int WEST_LINES = 32768;
   localparam int EXPECTED_LINES = 32768;
+  localparam int CREDIT_LINES = 32768;
+  localparam int CREDIT_LIST = 'hFFFF;
+  localparam int CREDIT_CONTRACT = 16;
   localparam int MAX_RESETS = 256;
   localparam int MAX_READS = 32768;
   localparam int LINK_CREDITS = 4;
@@ -104,10 +107,13 @@ module mapper_slice_tb;
   logic [40:0] event_lines [0:EVENT_LINES];
   logic [95:0] west_lines [0:WEST_LINES];
   logic [67:0] expected_lines [0:EXPECTED_LINES];
+  logic [31:0] credit_lines [0:CREDIT_LINES];
   int event_count = 0;
   int west_count = 0;
   int expected_count = 0;
   int credit_delay = 0;
+  bit credit_listed = 1'b0;
+  int credit_count = 0;
   int inputs_end = 0;
 
   // reset runs in the event file and the record segments between them
@@ -139,6 +145,17 @@ module mapper_slice_tb;
   bit west_credit_seen = 1'b0;
   int east_outstanding = 0;
   int east_due [$];
+  int east_sent = 0;
+  int east_last_due = -1;
+
+  // credit stalls, bursts and holds
+  int west_waiting [$];
+  int stall_cycles = 0;
+  int late_stall_cycles = 0;
+  int hold_cycles = 0;
+  int longest_hold = 0;
+  int burst_length = 0;
+  int bursts = 0;
 
   // record offered in the first accepting cycle after a reset
   bit restart_record_waiting = 1'b0;
@@ -240,6 +257,18 @@ module mapper_slice_tb;
       fail("setup.hex must hold a count of 2, the instance ID and the credit delay");
     inst_id = setup_lines[1][5:0];
     credit_delay = int'(setup_lines[2][15:0]);
+
+    // one delay a record from credits.hex
+    credit_listed = credit_delay == CREDIT_LIST;
+    if (credit_listed) begin
+      foreach (credit_lines[i])
+        credit_lines[i] = '1;
+      $readmemh({folder, "credits.hex"}, credit_lines);
+      credit_count = int'(credit_lines[0]);
+      check_length("credits.hex", &credit_lines[0], credit_count, CREDIT_LINES - 1,
+                   credit_count > 0 && credit_count < CREDIT_LINES && &credit_lines[credit_count],
+                   credit_count >= 0 && credit_count < CREDIT_LINES && !(&credit_lines[credit_count + 1]));
+    end
 
     event_count = int'(event_lines[0][31:0]);
     check_length("events.hex", &event_lines[0], event_count, EVENT_LINES - 1,
@@ -395,6 +424,9 @@ module mapper_slice_tb;
     restart_record_waiting = 1'b0;
     east_outstanding = 0;
     east_due.delete();
+    east_sent = 0;
+    east_last_due = -1;
+    west_waiting.delete();
     row_head = 1'b0;
     control_packet_open = 1'b0;
     read_open = 1'b0;
@@ -415,6 +447,39 @@ module mapper_slice_tb;
     end
   endtask
 
+  // The east end returns one credit a cycle, oldest first, so a long delay holds back the later credits too.
+  task automatic queue_credit();
+    int delay = credit_delay;
+
+    if (credit_listed) begin
+      if (east_sent >= credit_count) begin
+        fail($sformatf("credits.hex holds no delay for record %0d sent east", east_sent));
+        delay = 0;
+      end else begin
+        delay = int'(credit_lines[east_sent + 1]);
+      end
+    end
+    east_sent++;
+    east_last_due = cycle + 1 + delay > east_last_due + 1 ? cycle + 1 + delay : east_last_due + 1;
+    east_due.push_back(east_last_due);
+  endtask
+
+  // a west record that could have left in this cycle waits for a credit
+  task automatic count_stalls();
+    if (east_outstanding >= LINK_CREDITS) begin
+      hold_cycles++;
+      if (hold_cycles > longest_hold)
+        longest_hold = hold_cycles;
+      if (!row_head && mg_out_valid !== 1'b1 && west_waiting.size() != 0 && west_waiting[0] + EVENT_LATENCY <= cycle) begin
+        stall_cycles++;
+        if (hold_cycles > CREDIT_CONTRACT)
+          late_stall_cycles++;
+      end
+    end else begin
+      hold_cycles = 0;
+    end
+  endtask
+
   task automatic check_records();
     logic [63:0] seen = {mg_out_tag, mg_out_score, mg_out_strand, mg_out_pos};
     logic [63:0] expected;
@@ -423,7 +488,9 @@ module mapper_slice_tb;
       if (east_outstanding >= LINK_CREDITS)
         fail($sformatf("record sent east with no credit held (%s)", record_text(seen)));
       east_outstanding++;
-      east_due.push_back(cycle + 1 + credit_delay);
+      queue_credit();
+      if (!row_head && west_waiting.size() != 0)
+        void'(west_waiting.pop_front());
 
       if (expected_next >= segment_end[segment]) begin
         fail($sformatf("record beyond the %0d expected in segment %0d: %s",
@@ -476,6 +543,7 @@ module mapper_slice_tb;
     end
 
     check_events();
+    count_stalls();
     check_records();
     check_credits();
   endtask
@@ -513,6 +581,11 @@ module mapper_slice_tb;
       mg_out_credit = 1'b1;
       void'(east_due.pop_front());
       east_outstanding--;
+      burst_length++;
+    end else begin
+      if (burst_length >= 3)
+        bursts++;
+      burst_length = 0;
     end
 
     // west neighbour, with unused fields scrambled while idle
@@ -521,6 +594,7 @@ module mapper_slice_tb;
     if (accepting(cycle) && west_next < west_end && west_earliest(west_order[west_next]) <= cycle && west_credits > 0) begin
       mg_in_valid = 1'b1;
       {mg_in_tag, mg_in_score, mg_in_strand, mg_in_pos} = west_lines[west_order[west_next] + 1][63:0];
+      west_waiting.push_back(cycle);
       west_next++;
       west_credits--;
       west_outstanding++;
@@ -587,6 +661,10 @@ module mapper_slice_tb;
       if (complete_cycle >= 0 && cycle >= complete_cycle + QUIET_CYCLES) begin
         $display("%0d records matched, %0d events and %0d records offered in the first accepting cycle after a reset",
                  matched_records, restart_events, restart_records);
+        $display("credit stall cycles %0d, %0d of them more than %0d cycles into a hold", stall_cycles, late_stall_cycles, CREDIT_CONTRACT);
+        $display("east end held every credit for up to %0d cycles and returned %0d bursts of three or more", longest_hold, bursts);
+        if (credit_listed && stall_cycles == 0)
+          fail("the east end never ran out of credits while a west record was waiting");
         finish_run();
       end
 
