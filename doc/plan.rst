@@ -196,7 +196,7 @@ chain         g = 0, 1, 2 and large, a gap cost above min(dx, dy, w), saturation
 window        Best predecessor at distances 1, 2, 3, ``WINDOW_DEPTH`` and ``WINDOW_DEPTH`` + 1, reads that would pair across a boundary, a full wrap of the read order
 reads         Reads of five and six events, reads without anchors, a start that closes an open read, level events outside reads
 queue         Queue drops, markers kept beside a drop, the sorter full and flushing
-params        Parameter writes while the previous read is in the sorter, disabling and enabling in mid-read
+params        Parameter writes while the previous read is in the sorter and between a read's start event and its first seed, disabling and enabling in mid-read
 merge         Both arrival orders, ties, records without an entry, a missing west record
 rowhead       Row head sending in order, credits returned 17 cycles after each record (D = 16, one cycle beyond the row's contract), a flush after drain and traffic after it
 reset         Two resets in mid-traffic, an event and a record in the first accepting cycle

@@ -340,6 +340,15 @@ class LiveEnable(model.Slice):
         super().level_event(cycle, event)
 
 
+class SeedParams(model.Slice):
+    """Chain parameters copied at the read's first seed instead of its start event."""
+
+    def level_event(self, cycle, event):
+        if self.read_open and not event.start and self.read_index == 4:
+            self.read_params = model.ChainParams(self.weight, self.coef, self.max_dist, self.band)
+        super().level_event(cycle, event)
+
+
 class NoSeedLimit(model.Slice):
     def seeds_at(self, index):
         return True
@@ -1157,6 +1166,11 @@ def make_params(window):
     banded = case.read(20, {5: [(0, 0x76005)], 9: [(0, 0x7600A)]}, inserts={7: mid})
     tight = case.read(20, {5: [(0, 0x77005)], 9: [(0, 0x7700A)]})
 
+    # the copy is taken at the start event, not at the first seed five events later
+    early = model.config_events(model.OP_REGISTER, model.REG_WEIGHT, [160], 0x16)
+    copied = case.read(20, {5: [(0, 0x78005)], 9: [(0, 0x78009)]}, inserts={3: early})
+    heavier = case.read(20, {5: [(0, 0x79005)], 9: [(0, 0x79009)]})
+
     case.build()
     result = case.run()
     check_common(case, result)
@@ -1167,6 +1181,8 @@ def make_params(window):
     require(disabled_mid.tag in tags and dark.tag not in tags, "params: disable in mid-read")
     require(enabled_mid.tag not in tags and lit.tag in tags, "params: enable in mid-read")
     require(local[banded.tag].score > local[tight.tag].score, "params: band copy")
+    require(local[copied.tag].score == 96 and local[heavier.tag].score == 192, "params: copy before the first seed")
+    require(differs(case, result, slice_class=SeedParams), "params: copy at the start event not observable")
     require(differs(case, result, slice_class=LiveParams), "params: parameter copy not observable")
     require(differs(case, result, slice_class=LiveEnable), "params: enable copy not observable")
     case.finish(result)
