@@ -340,6 +340,15 @@ class LiveEnable(model.Slice):
         super().level_event(cycle, event)
 
 
+class SeedParams(model.Slice):
+    """Chain parameters copied at the read's first seed instead of its start event."""
+
+    def level_event(self, cycle, event):
+        if self.read_open and not event.start and self.read_index == 4:
+            self.read_params = model.ChainParams(self.weight, self.coef, self.max_dist, self.band)
+        super().level_event(cycle, event)
+
+
 class NoSeedLimit(model.Slice):
     def seeds_at(self, index):
         return True
@@ -1157,6 +1166,11 @@ def make_params(window):
     banded = case.read(20, {5: [(0, 0x76005)], 9: [(0, 0x7600A)]}, inserts={7: mid})
     tight = case.read(20, {5: [(0, 0x77005)], 9: [(0, 0x7700A)]})
 
+    # the copy is taken at the start event, not at the first seed five events later
+    early = model.config_events(model.OP_REGISTER, model.REG_WEIGHT, [160], 0x16)
+    copied = case.read(20, {5: [(0, 0x78005)], 9: [(0, 0x78009)]}, inserts={3: early})
+    heavier = case.read(20, {5: [(0, 0x79005)], 9: [(0, 0x79009)]})
+
     case.build()
     result = case.run()
     check_common(case, result)
@@ -1167,6 +1181,8 @@ def make_params(window):
     require(disabled_mid.tag in tags and dark.tag not in tags, "params: disable in mid-read")
     require(enabled_mid.tag not in tags and lit.tag in tags, "params: enable in mid-read")
     require(local[banded.tag].score > local[tight.tag].score, "params: band copy")
+    require(local[copied.tag].score == 96 and local[heavier.tag].score == 192, "params: copy before the first seed")
+    require(differs(case, result, slice_class=SeedParams), "params: copy at the start event not observable")
     require(differs(case, result, slice_class=LiveParams), "params: parameter copy not observable")
     require(differs(case, result, slice_class=LiveEnable), "params: enable copy not observable")
     case.finish(result)
@@ -1275,6 +1291,81 @@ def make_rowhead(window):
         reserved = sum(1 for read in case.reads if read.close_cycle < case.marks[mark])
         require(reserved % model.MERGE_ENTRIES == pointer, f"rowhead: {mark} at entry {reserved % 32}")
     require(wrap.tag in [record.tag for _, record in result.records], "rowhead: read between the flushes")
+    case.finish(result)
+    return case, result
+
+
+# east end returning credits at random
+
+def random_credit_delays(rng, count, hold_every):
+    """Delays of 0 to 15 spread evenly or gathered into bursts, and now and then a hold
+    of 40 to 100 cycles, far beyond the row's contract."""
+    delays = []
+    since_hold = 0
+    while len(delays) < count:
+        if since_hold >= hold_every:
+            delays += [rng.randint(40, 100)] + [rng.randrange(16) for _ in range(3)]
+            since_hold = 0
+        elif rng.random() < 0.4:
+            delays += [rng.randint(8, 15)] + [0] * rng.randint(2, 4)
+        else:
+            delays += [rng.randrange(16) for _ in range(rng.randint(4, 10))]
+        since_hold += 1
+    return delays[:count]
+
+
+def make_credits(window):
+    case = Case("credits", inst_id=0x1A, seed=21, window=window)
+    case.setup(weight=64, coef=0, max_dist=0xFFFF, band=8, head=1)
+    rng = case.rng
+
+    def traffic(count, origin):
+        reads = []
+        for n in range(count):
+            length = rng.randint(6, 10)
+            hits = {q: [(0, origin + 0x100 * n + q)] for q in range(5, length) if q == 5 or rng.random() < 0.5}
+            reads.append(case.read(length, hits))
+        return reads
+
+    # the row head sending its own results
+    own = traffic(80, 0x30000)
+    case.idle(300)
+
+    # an ordinary instance merging and passing west records
+    case.control(enable=1, head=0)
+    case.mark("ordinary")
+    merged = traffic(300, 0x60000)
+    case.idle(100)
+
+    case.build()
+    local = case.run().local
+    passed = 0
+    earliest = 0
+    for n, read in enumerate(merged):
+        earliest = max(earliest, read.close_cycle + rng.randint(40, 60))
+        delay = earliest - read.close_cycle
+        score = local[read.tag].score + rng.choice((-8, 0, 8))
+        case.west_after(read, delay, score, n % 2, 0x4000 + n)
+        if n % 8 == 0:
+            for _ in range(rng.randint(4, 8)):
+                case.west_after(read, delay, rng.randrange(1 << 16), rng.randrange(2),
+                                rng.randrange(1 << 27), tag=UNUSED_TAG + passed)
+                passed += 1
+    case.build()
+    case.credit_delay = random_credit_delays(rng, 4096, 10)
+    result = case.run()
+    sent = len(result.records)
+    case.credit_delay = case.credit_delay[:sent]
+
+    # The holds break the link contract, so the table bound of the plan does not cover them.
+    # Keep the model's peak at 24 entries, leaving 8 for latencies where the RTL differs.
+    check_common(case, result)
+    require(result.stats["table_peak"] <= 24, f"credits: table peak {result.stats['table_peak']} leaves no margin")
+    require(result.stats["east_credit_waits"] >= 500, "credits: too few credit stalls")
+    require(result.stats["passed"] == passed, "credits: records without an entry")
+    require(result.stats["merge_local_wins"] > 0 and result.stats["merge_west_wins"] > 0, "credits: winners")
+    last_own = max(cycle for cycle, record in result.segments[0]["sent"] if record.tag in {read.tag for read in own})
+    require(last_own + 20 < case.marks["ordinary"], "credits: row head bit changed with records in flight")
     case.finish(result)
     return case, result
 
@@ -1482,7 +1573,7 @@ def make_config(window):
 MAKERS = {
     "workload": make_workload, "config": make_config, "chain": make_chain, "window": make_window,
     "reads": make_reads, "queue": make_queue, "params": make_params, "merge": make_merge,
-    "rowhead": make_rowhead, "reset": make_reset,
+    "rowhead": make_rowhead, "reset": make_reset, "credits": make_credits,
 }
 
 
