@@ -94,3 +94,26 @@ VIEW_FILES := $(DESIGN).lef pin_order.txt $(foreach corner,$(HANDOFF_CORNERS),$(
 views: $(addprefix $(HANDOFF)/,$(VIEW_FILES))
 	mkdir -p views
 	cp $^ views/
+
+# The hand-off netlist and SPEF timed flat in each mode and corner, against
+# sign-off's worst slack in its report. Run it after a whole sign-off run, on
+# the layout that the run judged.
+CHECK_SPEF := $(HANDOFF)/check_spef
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+# Both sides run the same timer on the same inputs and agreed within 0.001 ps
+# on run 6. The tolerance only covers rounding, and is well under the
+# smallest margin (8.8 ps of hold at FF).
+SPEF_TOLERANCE_PS ?= 1.0
+CHECK_SPEF_RESULTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF,$(CHECK_SPEF)/$(mode)_$(corner).tcl))
+
+.PHONY: check-spef
+check-spef: $(CHECK_SPEF_RESULTS)
+	CHECK_STEP=compare RESULT_DIR=$(CHECK_SPEF) DEF_FILE=$(HANDOFF_FROM).def SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
+	  SPEF_TOLERANCE_PS=$(SPEF_TOLERANCE_PS) tclsh scripts/check_spef.tcl | tee $(CHECK_SPEF)/table.txt
+
+$(CHECK_SPEF)/%.tcl: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef scripts/check_spef.tcl \
+    constraints/func.sdc constraints/shift.sdc flow/settings.tcl
+	rm -f $@
+	$(call run_logged,$(CHECK_SPEF)/$*.log,CHECK_STEP=flat SPEF_MODE=$(word 1,$(subst _, ,$*)) \
+	  SPEF_CORNER=$(word 2,$(subst _, ,$*)) RESULT_FILE=$@ \
+	  openroad -no_splash -threads $(THREADS) -exit scripts/check_spef.tcl)
