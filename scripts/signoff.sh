@@ -41,4 +41,7 @@ check "scan shift through every chain" make scan-shift NETLIST=$build/6_final.v
 # sign-off
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 signoff run signoff/mapper_slice.toml ${SIGNOFF_ARGS:-} 2>&1 | tee build/signoff.log
+
+# needs the report of the run above
+check "hand-off netlist and SPEF timed flat against sign-off's slack" make check-spef
 python3 scripts/summary.py build/signoff/mapper_slice/report.json "$own" build/summary.rst

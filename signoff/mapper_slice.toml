@@ -112,3 +112,36 @@ name = "table_two_entries"
 patch = "tests/faults/table_two_entries.patch"
 command = "make bench-run TEST=workload"
 says = "merge table full"
+
+[[fault]]
+name = "log2_fine_bit"
+patch = "tests/faults/log2_fine_bit.patch"
+command = "make unit-log2"
+says = "LOG2 TABLE FAIL 16 of 65536 gaps"
+
+[[fault]]
+name = "clock_tree_regular_vt"
+build = "python3 tests/faults/slow_clock_tree.py build/mapper_slice/6_final.def"
+command = "make -o build/mapper_slice/6_final.def clock-report"
+says = "FAIL: insertion delay"
+needs = ["build/mapper_slice/6_final.def"]
+
+[[fault]]
+name = "outline_over_goal"
+build = "python3 tests/faults/grow_die.py build/mapper_slice/6_final.def 2"
+command = "make -o build/mapper_slice/6_final.def check-floorplan FLOORPLAN_DEF=build/mapper_slice/6_final.def"
+says = "outline      FAIL  die 144.000 x 216.000 um"
+needs = ["build/mapper_slice/6_final.def"]
+
+[[fault]]
+name = "utilization_under_target"
+build = "python3 tests/faults/grow_die.py build/mapper_slice/6_final.def 2"
+command = "make -o build/mapper_slice/6_final.def check-floorplan FLOORPLAN_DEF=build/mapper_slice/6_final.def"
+says = "utilization  FAIL  53.70% of the core (final layout"
+needs = ["build/mapper_slice/6_final.def"]
+
+[[fault]]
+name = "east_extra_credit"
+patch = "tests/faults/east_extra_credit.patch"
+command = "make bench-run TEST=credits"
+says = "record sent east with no credit held"
