@@ -18,7 +18,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Kinds, by master and then by the instance names that the layout steps give
 # their own cells. Every other standard cell came from synthesis (resized or
-# not), scan flops and clock gates included.
+# not), scan flops and clock gates included. Spare cells are placed before
+# synthesis's cells are, and are counted apart, though they are standard cells.
 proc kind {inst} {
   set master [$inst getMaster]
   set name [$inst getName]
@@ -26,6 +27,7 @@ proc kind {inst} {
   if {[$master isBlock]} { return macro }
   if {[string match TAPCELL* $cell]} { return tap }
   if {[string match FILLER* $cell] || [string match DECAP* $cell]} { return fill }
+  if {[regexp {^spare_g} $name]} { return spare }
   if {[regexp {^(clkbuf|clkload|cts)} $name]} { return clock_tree }
   if {[regexp {^hold} $name]} { return hold_repair }
   if {[regexp {^(input|output)[0-9]+$} $name]} { return port_buffer }
@@ -33,7 +35,7 @@ proc kind {inst} {
   return synthesized
 }
 
-set kinds {synthesized port_buffer setup_repair hold_repair clock_tree tap fill macro}
+set kinds {synthesized spare port_buffer setup_repair hold_repair clock_tree tap fill macro}
 foreach kind $kinds {
   dict set count $kind 0
   dict set area $kind 0.0
@@ -53,7 +55,7 @@ set core [$block getCoreArea]
 set core_width [expr {double([$core dx]) / $dbu}]
 set core_height [expr {double([$core dy]) / $dbu}]
 set core_area [expr {$core_width * $core_height}]
-set cells [expr {[dict get $area synthesized] + [dict get $area port_buffer] + [dict get $area setup_repair] \
+set cells [expr {[dict get $area synthesized] + [dict get $area spare] + [dict get $area port_buffer] + [dict get $area setup_repair] \
   + [dict get $area hold_repair] + [dict get $area clock_tree]}]
 set used [expr {$cells + [dict get $area tap] + [dict get $area macro]}]
 set aspect [expr {$core_height / $core_width}]
@@ -68,7 +70,8 @@ foreach kind $kinds {
 lappend lines ""
 lappend lines [format "standard cells, all            %10.1f" $cells]
 lappend lines [format "  without the clock tree      %10.1f" [expr {$cells - [dict get $area clock_tree]}]]
-lappend lines [format "  without tree and repair     %10.1f" [dict get $area synthesized]]
+lappend lines [format "  without tree and repair     %10.1f" [expr {[dict get $area synthesized] + [dict get $area spare]}]]
+lappend lines [format "  synthesized alone           %10.1f" [dict get $area synthesized]]
 lappend lines [format "core %.2f x %.2f um, %.1f um2, utilization %.1f%% (cells, taps and macros)" \
   $core_width $core_height $core_area [expr {100.0 * $used / $core_area}]]
 lappend lines [format "at %g%% and the same aspect ratio (%.2f): %.2f x %.2f um, %.0f um2" \
