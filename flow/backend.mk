@@ -4,13 +4,13 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 BACKEND_COMMON := $(FLOW_COMMON) $(SDC_FILE)
 
-.PHONY: cts route final gds clock-report area-report layout-picture eco eco-gds backend
+.PHONY: cts route final gds clock-report area-report layout-picture doc-pictures eco eco-gds backend
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.def
 gds: $(BUILD)/6_final.gds
-layout-picture: $(BUILD)/6_final.png
+layout-picture: $(BUILD)/6_final.png $(BUILD)/6_final_units.png
 eco: $(BUILD)/7_eco.odb
 eco-gds: $(BUILD)/7_eco.gds
 backend: gds clock-report layout-picture
@@ -69,8 +69,19 @@ area-report: $(BUILD)/6_final.def
 	  > $(BUILD)/6_final_area.log 2>&1 || { tail -n 15 $(BUILD)/6_final_area.log; exit 1; }
 	cat $(BUILD)/reports/6_final_area.txt
 
+# pictures of the final layout: RAMs, cells by unit and pins for the README,
+# and the routed layout
 $(BUILD)/6_final.png: $(BUILD)/6_final.def flow/picture_final.tcl
 	DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture_final.tcl > $(BUILD)/6_final_picture.log 2>&1
+
+$(BUILD)/6_final_units.png: $(BUILD)/6_final.def scripts/picture_layout.py
+	DEF_FILE=$< IMAGE_FILE=$@ LEF_FILES="$(GDS_LEFS)" $(PYTHON_EXE) scripts/picture_layout.py > $(BUILD)/6_final_units.log 2>&1 \
+	  || { tail -n 5 $(BUILD)/6_final_units.log; exit 1; }
+
+# copies both pictures into doc/ for committing
+doc-pictures: $(BUILD)/6_final_units.png $(BUILD)/6_final.png
+	cp $(BUILD)/6_final_units.png doc/layout.png
+	cp $(BUILD)/6_final.png doc/layout_routed.png
 
 # ECO on the final database: make eco, then make eco-gds
 ECO_INPUTS := $(BUILD)/6_final.odb flow/eco.tcl $(BACKEND_COMMON)
