@@ -115,5 +115,5 @@ $(CHECK_SPEF)/%.tcl: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef scripts/ch
     constraints/func.sdc constraints/shift.sdc flow/settings.tcl
 	rm -f $@
 	$(call run_logged,$(CHECK_SPEF)/$*.log,CHECK_STEP=flat SPEF_MODE=$(word 1,$(subst _, ,$*)) \
-	  SPEF_CORNER=$(word 2,$(subst _, ,$*)) RESULT_FILE=$@ \
-	  openroad -no_splash -threads $(THREADS) -exit scripts/check_spef.tcl)
+	  SPEF_CORNER=$(word 2,$(subst _, ,$*)) RESULT_FILE=$@ NETLIST_FILE=$(HANDOFF)/$(DESIGN).v \
+	  SPEF_FILE=$(HANDOFF)/$(DESIGN).spef THREADS=$(THREADS) openroad -no_splash -threads $(THREADS) -exit scripts/check_spef.tcl)

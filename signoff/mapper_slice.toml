@@ -120,7 +120,7 @@ command = "make unit-log2"
 says = "LOG2 TABLE FAIL 16 of 65536 gaps"
 
 [[fault]]
-name = "clock_tree_regular_vt"
+name = "clock_tree_slow"
 build = "python3 tests/faults/slow_clock_tree.py build/mapper_slice/6_final.def"
 command = "make -o build/mapper_slice/6_final.def clock-report"
 says = "FAIL: insertion delay"
