@@ -1,27 +1,35 @@
 The project's own checks
 ========================
 
-Sign-off judges function, logic, timing, layout and the decks. The checks below cover what it does not measure, and each was run once on a deliberately bad input, in a scratch copy, to see it fail. Nine bad inputs are kept in ``tests/faults/`` (marked in the table), and sign-off's ``faults`` check plants each of them on every whole run and requires its check to pass without it and fail with it; the others were run by hand once and are not kept.
+Sign-off judges function, logic, timing, layout and the decks. The checks below cover what it does not measure, and each was run once on a deliberately bad input, in a scratch copy, to see it fail. Fifteen bad inputs are kept in ``tests/faults/`` (marked in the table). Sign-off's ``faults`` check plants fourteen of them on every whole run and requires the check to pass without the fault and fail with it. The SPEF fault needs a finished sign-off report, so it was planted by hand. The others were run by hand once and are not kept.
 
 =============================================  ============================================  ====================================================================
 Check                                          Holds                                         Seen to fail on
 =============================================  ============================================  ====================================================================
 Bench (``tb/``)                                event latency of exactly three cycles,        a stand-in with a four-cycle event path, one flipped event bit, one
                                                every record, credits, reset rules            flipped score bit, a send without credit, an extra credit pulse,
-                                                                                             event outputs left on in reset, and the first accepting cycle ignored
+                                                                                             event outputs left on in reset, and the first accepting cycle ignored;
+                                                                                             an east end that returns one credit too many (credits run, kept)
+Unit simulation (``make unit-log2``)           ``log2_gap`` equal to the model's log term    the threshold of coarse code 6 one bit too high (kept)
+                                               over all 65,536 gaps
 Merge table assertion (``rtl/merge_unit.sv``)  the table never fills in any bench run          a table that reports itself full at two entries (kept)
 Case generator (``model/make_cases.py``)       every listed case really occurs               a west record sent 5 cycles after its read closed
 Model tests (``model/test_model.py``)          fixed-point rules, hash, queue and sorter     the review example's expected score changed from 257 to 256
 Flow through placement                         no unmatched SDC query, no unconstrained      an SDC with ``ev_outt_*``, an SDC without the output delays of
                                                endpoint, legal RAMs, connected supplies      ``ev_out_*``, RAM channels of -6 um, a grid without the RAM straps
-Floorplan check (``make check-floorplan``)     utilization, SLVT share, RAMs, mirror pins,   ``ev_out_level[3]`` moved by 96 nm (kept), one SI pin disconnected, a
-                                               layers, eight balanced chains                 utilization band of 55 to 60%, an SLVT limit of 4%
+Floorplan check (``make check-floorplan``)     outline within the die area goal,             ``ev_out_level[3]`` moved by 96 nm (kept), one SI pin disconnected, a
+                                               utilization, SLVT share, RAMs, mirror pins,   utilization band of 55 to 60%, an SLVT limit of 4%, the run 6 outline
+                                               layers, eight balanced chains, spare cells    (30,485 um2, 53.4%, no spares), an outline two 2.16 um steps taller
+                                                                                             (kept twice: over the goal, and 53.7% on the final layout)
 Equivalence (``make equiv``, ``equiv-final``)  placed and final netlists equal to the RTL    a netlist with one inverter swapped for a buffer (kept, placed netlist)
-Clock report (``make clock-report``)           insertion 350 ps, skew 80 ps, port            the placed layout (no tree, kept), and limits of 10 ps skew and 5 ps offset
-                                               registers within 30 ps of the mean
+Clock report (``make clock-report``)           insertion 350 ps, skew 80 ps, port            the placed layout (no tree, kept), limits of 10 ps skew and 5 ps offset,
+                                               registers within 30 ps of the mean            and a tree in the regular Vt with hold buffers at the leaves (kept:
+                                                                                             insertion 498.5 ps, skew 182.5 ps)
 Global route                                   no overflow before detailed routing           a layer adjustment of 0.93
 Final DRC                                      no router violation                           an M5 stripe added as a short
 Corner models (``make check-models``)          every arc within 10 ps or 3%                  one setup arc raised by 20 ps (kept), one output pin removed, no flat table
+Hand-off SPEF (``make check-spef``)            the hand-off netlist and SPEF, timed flat,    20 fF more on the net into the worst setup endpoint (kept, planted by
+                                               give sign-off's worst slacks within 1 ps      hand: 80 ps off at func SS)
 Four-state X check (``make xcheck``)           no unknown control output after reset         an RTL copy without the reset of the merge unit's credit counter (kept)
 Scan shift (``make scan-shift``)               a pattern through all eight chains            one SI rewired (kept), one clock gate's SE tied low (kept), one scan flop's clock tied low (kept), a wrong chain length
 =============================================  ============================================  ====================================================================

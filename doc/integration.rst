@@ -24,7 +24,9 @@ File                           Contents
 
 The GDS is ``build/mapper_slice/6_final.gds``. Its SRAMs are black boxes, because the kit's fakeram macros have no layout.
 
-The SPEF is extracted from the final DEF by the open tool that sign-off runs, with the kit's rules and via resistances, so it equals sign-off's own extraction. The layout tool's extraction reads about 15% more capacitance and is not used here. ASAP7 has one set of extraction rules, so one SPEF serves all three corners.
+The SPEF is extracted from the final DEF by the open tool that sign-off runs, with the kit's rules and via resistances. The router's own extraction reads about 15% more capacitance and is not used here. ASAP7 has one set of extraction rules, so one SPEF serves all three corners. ``make check-spef`` shows that the hand-off netlist and SPEF give sign-off's figures: it times them flat in both modes at SS, TT and FF and compares the worst setup and hold slack with sign-off's report. On run 7 the SPEF held 60,624 nets and 68.39 pF, and all twelve figures agreed within 0.001 ps. The check runs after every ``make signoff``.
+
+Shift mode needs care in a timer of the OpenSTA family. The kit's clock gate (``ICGx1``) has a ``when`` condition on its clock arcs, ``(ENA) + (!ENA * SE)``, and with ``scan_en`` held high by case analysis the timer passes no clock edge through the gate. The registers behind every gate then drop out of shift timing, and out of the mean arrival that the port budgets count from, which moved input paths by up to 7 ps on run 6. Sign-off and ``make check-spef`` read copies of the sequential Liberty without that condition, and the chip should do the same when it times shift flat.
 
 The two SDC files are written back from the timer after the mode's constraints are read on the extracted layout. The port budgets in the source constraints count from the mean clock arrival at the registers, and the written files name the register that stands for that mean (``-reference_pin``), so they read in any timer that takes SDC.
 
@@ -44,22 +46,30 @@ The models carry setup and hold of each input to ``clk``, the delay from ``clk``
 Size
 ----
 
-The outline is 142.56 um wide and 213.84 um tall (30,485 um2), and the core fills it. The figures below are from ``make area-report`` (added in commit e8f7b89) on the final layout of run 6, in um2.
+The outline is 141.12 um wide and 211.68 um tall (29,872.3 um2), exactly 1.5 times as tall as wide, and the core fills it. The rows end 0.018 um short of the east edge, less than one site. The figures below are from ``make area-report`` on the final layout of run 7, in um2.
 
 ==================================  ========  =========
 Kind                                Cells     Area
 ==================================  ========  =========
-From synthesis (resized or not)     50,446    8,526.5
-Port buffers                        225       17.1
-Setup and slew repair               3,748     265.9
-Hold repair                         2,577     197.7
-Clock tree                          741       112.9
-Standard cells, all                 57,737    9,120.1
-Taps                                4,704     137.2
+From synthesis (resized or not)     50,285    8,508.7
+Spare cells                         288       36.4
+Port buffers                        224       17.0
+Setup and slew repair               3,775     265.7
+Hold repair                         3,387     272.5
+Clock tree                          736       109.0
+Standard cells, all                 58,695    9,209.3
+Taps                                4,668     136.1
 SRAMs                               8         7,022.4
 ==================================  ========  =========
 
-Standard cells, taps and SRAMs fill 53.4% of the core; fill and decap cells take the rest of the rows. At exactly 54% and the same aspect ratio of 1.5 the outline would be 141.77 by 212.65 um (30,148 um2). The floorplan sizes the outline before the clock tree, from the synthesized cells, the scan flops and a measured growth of 7%, and rounds the height up to a multiple of 2.16 um (eight rows); one such step moves the utilization by about 1.1 points.
+Standard cells, taps and SRAMs fill 54.8% of the core, and fill and decap cells take the rest of the rows. The specification's goal is a die of at most 30,148 um2, which is 54% of the cells, taps and SRAMs of the earlier run 4 layout. The Mapper slice design plan derives the outline (Size).
+
+Spare cells
+~~~~~~~~~~~
+
+The slice holds 288 spare cells for a metal-only ECO, in 24 groups of 12: a tie-low cell, two INVx2, two BUFx2, two NAND2x1, two NOR2x1, an AO22x1 and two SDFHx1 scan flops, all in the regular Vt. Eighteen groups lie on a 3 by 6 grid over the east logic and six on a 3 by 2 grid over the middle band (see the layout picture). The kit has no mux cell, so an AO22 with an inverter serves as one.
+
+Each cell is named ``spare_gNN_KIND_INDEX`` and every input of group NN is tied to the net ``spare_gNN_low``, so an ECO script finds the cells with ``get_cells spare_g*`` and the nearest group from their locations. An ECO disconnects the inputs it needs from the tie net and connects them to the nets it changes. The cells are placed fixed and marked do-not-touch, so no repair step has moved them. The spare flops hang on the clock tree (11,500 clock sinks in all, 48 of them spare), their D, SI and SE inputs are tied low, and they are not on any scan chain, so a flop that an ECO uses must be added to a chain by hand if it is to be tested.
 
 Pins
 ----
@@ -74,7 +84,7 @@ East   M4     ``ev_out_*``, ``mg_out_*`` and ``mg_out_credit`` (106 pins)
 South  M3     ``clk``, ``rst_n``, ``inst_id``, ``scan_en``, ``scan_in``, ``scan_out`` (25 pins)
 =====  =====  ========================================================================
 
-West and east pins are mirror pairs. Each west pin has its east partner at the same height and on the same layer, for example ``mg_in_tag[7]`` and ``mg_out_tag[7]``, or ``mg_in_credit`` and ``mg_out_credit``. Two abutting instances therefore connect with straight M4 wires. The pins lie in the middle band of the outline, on the M4 track pitch, with the merge link below the event stream. ``pin_order.txt`` gives one line for each height, west and east side by side, so a broken pair shows as two lines.
+West and east pins are mirror pairs. Each west pin has its east partner at the same height and on the same layer, for example ``mg_in_tag[7]`` and ``mg_out_tag[7]``, or ``mg_in_credit`` and ``mg_out_credit``. Two abutting instances therefore connect with straight M4 wires. The pins lie in the middle band of the outline, on the M4 track pitch, with the merge link below the event stream. ``pin_order.txt`` gives one line for each height, west and east side by side, so a broken pair shows as two lines. On the release layout the side pins run from y = 88.236 um (``mg_in_valid``) to y = 123.516 um (``ev_in_cfg``) at a pitch of 0.336 um, and the south pins from x = 96.453 um (``scan_in[0]``) to x = 131.013 um (``scan_out[7]``), with ``clk`` at x = 110.853 um.
 
 Power
 -----
@@ -86,7 +96,17 @@ The slice's own static drop is held to 3% on each rail at sign-off, with 2 mW co
 Clock and reset
 ---------------
 
-``clk`` is the only clock. Clock insertion inside the slice is at most 350 ps, with at most 80 ps of skew over every register and SRAM clock pin, at SS with extracted parasitics. These limits let one chip-level tree balance all 64 instances. The models give the insertion at each corner.
+``clk`` is the only clock. Clock insertion inside the slice is at most 350 ps, with at most 80 ps of skew over every register and SRAM clock pin, at SS with extracted parasitics. These limits let one chip-level tree balance all 64 instances. The table gives the insertion that the chip's tree must balance, from run 7: sign-off's mean arrival at the registers, and the ``min_clock_tree_path`` and ``max_clock_tree_path`` of each model for a rising edge at the ``clk`` pin with a 20 ps transition.
+
+======  ====================  ===================  ===================
+Corner  Mean arrival (ps)     Model, earliest      Model, latest
+======  ====================  ===================  ===================
+SS      267.2                 241.9                290.1
+TT      197.3                 181.7                218.5
+FF      158.0                 147.0                177.1
+======  ====================  ===================  ===================
+
+The skew at SS is 33.1 ps (sign-off), and the port registers arrive within 17.5 ps of the mean arrival.
 
 ``rst_n`` is synchronous and asserted low. It must be held low for at least two cycles, and the second cycle with ``rst_n`` high at the pin is the first in which the slice accepts an event or a record. The chip must reset a row as a whole, on one net released in one cycle, so that both ends of every merge link restart together with a credit counter of 4. Resetting one instance alone loses the records and credits held at its links.
 
@@ -107,7 +127,12 @@ Ports                                     Input      Output      Mode
 Every port                                4000       4000        scan shift
 ========================================  =========  ==========  ==================
 
-The merge link crosses the channel unregistered, so the chip must keep the wire between two instances within what remains of 722 ps after the neighbour's clock-to-output delay. Every budget assumes a ``BUFx4_ASAP7_75t_R`` driver and 5 fF of load, and hold counts from zero.
+The merge link crosses the channel unregistered, so the chip must keep the wire between two instances within what remains of 722 ps after the neighbour's clock-to-output delay. Every budget assumes a ``BUFx4_ASAP7_75t_R`` driver and 5 fF of load, and hold counts from zero. The worst setup path of the slice starts at a port: ``mg_out_credit`` into the east credit counter has 36.4 ps of slack at SS against its 722 ps budget, so the credit wire from the east neighbour must not use more of the budget than stated.
+
+Hold margin
+~~~~~~~~~~~
+
+Inside the slice the worst hold slack is 9.1 ps, at FF in both modes, on a scan connection between two chainer flops behind different clock gates. Flat timing at the chip sees the slice's tree with the chip's clock transition and derates, and hold inside a block can come out a few ps worse there than alone. The 9.1 ps is the margin that the slice leaves for that. At the ports, the models carry each input's hold requirement, and the closest model arc agrees with flat timing within 5.8 ps at SS, 3.7 at TT and 2.7 at FF.
 
 Link contract
 -------------
@@ -118,6 +143,11 @@ Scan
 ----
 
 There are eight chains between ``scan_in`` and ``scan_out``, stitched by placement and balanced within one flop. ``scan_en`` selects shift and also forces every clock gate open. ASAP7's scan flop inverts along the chain, so the chip's test patterns must follow the inversion that the netlist shows. In functional mode ``scan_en`` must be held low.
+
+SRAMs
+-----
+
+The eight SRAMs are the kit's example macros (``fakeram_256x128`` for the position RAMs and ``fakeram7_256x32`` for the bucket RAMs). They have a typical Liberty view only, a LEF abstract and no layout. Every figure that passes through them is therefore an estimate: their clock-to-output (218 ps typical) and setup are taken with a 10% derate each way at SS and FF, their power is only what the view states, and the IR drop counts 2 mW for each. In the GDS they are black boxes, and the DRC and the layout-against-netlist check take them as their LEF pins. The chip must replace them with real memories of the same pins and size, and time the RAM paths again with the real views.
 
 Rebuilding
 ----------

@@ -43,7 +43,7 @@ Chainer
 
   Scores join the pair terms in three more stages. The score store holds ``WINDOW_DEPTH`` final scores and shifts when an anchor finishes, and a count of the anchors still in the score stages (0, 1 or 2) picks which stored score belongs to which window entry, so no needed score has been shifted out. A score that has just become final meets only one add, compare and select before it is registered again. Two cycles before the last stage the candidates ``f(j) + pair`` for j <= i-3 are compared pairwise, one comparator a pair, and the best of them (or the weight) is selected one-hot. One cycle before, ``f(i-2)`` plus its pair term is compared with that candidate. In the last stage ``f(i-1)`` plus its pair term is compared with the result. This last add, saturate, compare and select is the one-cycle loop of the design, and the newest anchor's coordinates fan out to every evaluator at the same time.
 
-  The log term of the gap cost follows the leading-one position of g, a 17-entry table indexed by the four bits below it and a linear correction from the next eight bits, after the coarse table look-up of Evaluation of Functions on Microcomputers: exp(x), section 3C. For every power of two the result is exact, and elsewhere it is within 0.01 of log2(g). Only the two top fraction bits of the log reach the cost after halving and truncation, so the RTL reduces the table and its correction to three comparisons on the bits below the leading one, which gives the same cost as the table. The chain run covers every leading-one position and coarse code at every window distance through the whole slice; no exhaustive check over all 65,536 gaps has been run.
+  The log term of the gap cost follows the leading-one position of g, a 17-entry table indexed by the four bits below it and a linear correction from the next eight bits, after the coarse table look-up of Evaluation of Functions on Microcomputers: exp(x), section 3C. For every power of two the result is exact, and elsewhere it is within 0.01 of log2(g). Only the two top fraction bits of the log reach the cost after halving and truncation, so the RTL reduces the table and its correction to three comparisons on the bits below the leading one, which gives the same cost as the table. The chain run covers every leading-one position and coarse code at every window distance through the whole slice, and a unit simulation (``make unit-log2``) compares ``log2_gap`` with the model's log term over all 65,536 gaps.
 
 Merge and configuration
   The merge table holds 32 entries in read order. An entry is reserved with the read's tag at the event that closes a mapped read, filled when the chainer returns the result with the entry's index, and freed when the read's west record is merged (together with every older entry) or, at the row head, when the result is sent east. West records wait in a 4-entry buffer, and each freed buffer entry returns a credit.
@@ -51,7 +51,7 @@ Merge and configuration
 Pipeline
 --------
 
-The latencies below are those of the RTL, counted from the cycle in which an event or record is offered at the west pins. No unit has a simulation of its own, so the RTL column is not backed by a separate measurement. No record depends on them, since every unit after the lookup sees the same event order and the queue is the only place where time decides an outcome.
+The latencies below are those of the RTL, counted from the cycle in which an event or record is offered at the west pins. Only ``log2_gap`` has a simulation of its own, so the RTL column is not backed by a separate measurement. No record depends on them, since every unit after the lookup sees the same event order and the queue is the only place where time decides an outcome.
 
 ==============================  =========================  ==========================================
 Path                            Planned                    RTL
@@ -95,36 +95,45 @@ The chainer grows by roughly 2,000 cells an evaluator and its pairwise comparato
 
 At the 50,000-cell target, with about 7,000 scan flops at 0.36 um2 and the other cells at about 0.08 um2, the standard cells take about 6,000 um2, and a tenth more for the clock tree and repair makes 6,600 um2. The SRAMs take 7,022 um2 (four position RAMs of 16.72 x 84 um and four bucket RAMs of 8.36 x 42 um). At 54% utilization, counting cells and macros over the core, the core is (6,600 + 7,022) / 0.54, about 25,200 um2. A rectangle 1.5 times as tall as it is wide then has a width of sqrt(25,200 / 1.5), so the core is about 129 um by 194 um. The outline is set again from the measured cell area at RTL freeze.
 
-The RTL was frozen at commit a59331f, with ``WINDOW_DEPTH`` at 18 (the first synthesis gave 46,995 cells at 16, 48,281 at 17 and 51,528 at 18). Since then the merge unit has gained one assertion (its table never fills), which adds no logic. The measured figures of the frozen design set the outline:
+The RTL was frozen at commit a59331f, with ``WINDOW_DEPTH`` at 18 (the first synthesis gave 46,995 cells at 16, 48,281 at 17 and 51,528 at 18). Since then the merge unit has gained one assertion (its table never fills), which adds no logic. The measured figures of the frozen design set the outline. The floorplan script takes the synthesized cells, the growth of the scan swap and a growth of 7% for the tree, hold buffers and repair, which the first routed run measured, and adds the spare cells and the RAMs:
 
 =============================================  ==============
-Figure (run 4)                                 Value
+Figure (floorplan of run 7)                    Value
 =============================================  ==============
 Synthesized cells, registers                   50,588, 11,452
-Standard cells with scan flops, before tree     8,517 um2
-Standard cells after tree, hold and repair      9,120 um2
-Tap cells                                         138 um2
+Cells from synthesis, before scan               7,682 um2
+Scan swap                                         835 um2
+Spare cells (288)                                  36 um2
 SRAMs                                           7,022 um2
-Core at 54%                                    30,149 um2
-Outline at 54%, 1.5 times as tall as wide      141.8 x 212.7 um
-Outline built (whole rows and M4 tracks)       142.56 x 213.84 um
-Utilization built                              53.4%
+Core at 54%, taps included                     30,189 um2
+Height, rounded down to 2.16 um                211.68 um
+Width, two thirds of the height                141.12 um
+Die                                            29,872.3 um2
 =============================================  ==============
 
-The tree, hold buffers and repair added 7.1% to the scan netlist's cell area, and the floorplan script sizes the outline with that growth. Its height is rounded up to steps of 2.16 um (eight rows), one of which moves the utilization by about 1.1 points.
+The height is a whole number of 2.16 um steps (eight rows, and a whole number of M4 tracks), so the north RAMs end at the core's edge with their pins on tracks. One step moves the utilization by about 1.1 points. The script rounds the height down, so the utilization lands at the target or just above it, and the width is then exactly two thirds of the height. The width is not a whole number of sites, so the rows end less than one site short of the east edge.
+
+The specification's die area goal is at most 30,148 um2, which is 54% of the 16,280 um2 of standard cells, taps and RAMs in the layout of run 4. The built outline is 29,872.3 um2. On the final layout of run 7 the standard cells (9,209.3 um2), taps (136.1 um2) and RAMs (7,022.4 um2) fill 54.8% of the core. The floorplan check fails an outline over the goal and a final utilization under 54%.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only ECO after release needs cells that are already placed. The floorplan places 24 groups of 12 spare cells before placement: 18 groups on a 3 by 6 grid over the east logic and 6 on a 3 by 2 grid over the middle band. Each group holds a tie-low cell, two inverters, two buffers, two NAND2, two NOR2, an AO22 and two scan flops (SDFHx1), all in the regular Vt. The kit has no mux cell, so an AO22 with an inverter serves as one. That makes 288 cells and 36.4 um2, which count toward utilization.
+
+Every input of a group is tied to its tie-low cell, whose net is named ``spare_gNN_low``. The cells are named ``spare_gNN_KIND_INDEX``, so an ECO script finds them with ``get_cells spare_g*``. They are fixed and marked do-not-touch, so no repair step resizes, moves or removes them. The spare flops hang on the clock tree, so an ECO needs no new clock wiring, and they are left out of the scan chains.
 
 Floorplan
 ---------
 
-Data flows west to east, and every SRAM has its pins on one vertical edge (on M4), so each bank's two RAMs face a shared channel that holds the bank logic. The regions below are those of the built outline (142.56 by 213.84 um).
+Data flows west to east, and every SRAM has its pins on one vertical edge (on M4), so each bank's two RAMs face a shared channel that holds the bank logic. The regions below are those of the built outline (141.12 by 211.68 um).
 
 ==================  ============  ============  ==============================================================
 Region              x (um)        y (um)        Contents
 ==================  ============  ============  ==============================================================
-North bank block    0 to 80.5     129.8 to 214  Banks 0 and 1
-Middle band         0 to 80.5     84 to 129.8   West port registers, seed packer, hasher, configuration decoder, middle event register
+North bank block    0 to 80.5     127.7 to 212  Banks 0 and 1
+Middle band         0 to 80.5     84 to 127.7   West port registers, seed packer, hasher, configuration decoder, middle event register
 South bank block    0 to 80.5     0 to 84       Banks 2 and 3, mirrored about x
-East logic          80.5 to 143   0 to 214      Anchor queue, sorter, chainer, merge, east port registers
+East logic          80.5 to 141   0 to 212      Anchor queue, sorter, chainer, merge, east port registers
 ==================  ============  ============  ==============================================================
 
 In the north block, from the west edge, sit the position RAM of bank 0 (flipped so its pins face east), a 13 um channel, the bucket RAM of bank 0 (pins west), a gap, the bucket RAM of bank 1 (pins east), a 13 um channel and the position RAM of bank 1 (pins west). The south block is the same, mirrored. Macros sit flush with the die edges, with halos for taps and pin access.
