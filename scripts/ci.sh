@@ -30,6 +30,7 @@ cases_current() {
 step "model tests" python3 -m pytest -q model
 step "cases match the generator" cases_current
 step "log2_gap over every gap" make unit-log2
+step "bench runs in four states" make bench-four-state
 step "sign-off lock, design, bench, coverage, mutants" \
   signoff run signoff/mapper_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 step "flow through placement and floorplan check" make flow-place
