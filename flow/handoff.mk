@@ -117,3 +117,12 @@ $(CHECK_SPEF)/%.tcl: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef scripts/ch
 	$(call run_logged,$(CHECK_SPEF)/$*.log,CHECK_STEP=flat SPEF_MODE=$(word 1,$(subst _, ,$*)) \
 	  SPEF_CORNER=$(word 2,$(subst _, ,$*)) RESULT_FILE=$@ NETLIST_FILE=$(HANDOFF)/$(DESIGN).v \
 	  SPEF_FILE=$(HANDOFF)/$(DESIGN).spef THREADS=$(THREADS) openroad -no_splash -threads $(THREADS) -exit scripts/check_spef.tcl)
+
+# The GDS with the abstract over it: outline, pins on their edges and layers,
+# and any shape on M8 or M9
+.PHONY: gds-picture
+gds-picture: $(HANDOFF)/gds_abstract.png
+$(HANDOFF)/gds_abstract.png: $(HANDOFF_FROM).gds $(HANDOFF)/$(DESIGN).lef scripts/picture_gds.py
+	GDS_FILE=$(HANDOFF_FROM).gds LEF_FILE=$(HANDOFF)/$(DESIGN).lef IMAGE_FILE=$@ $(PYTHON_EXE) scripts/picture_gds.py \
+	  > $(HANDOFF)/gds_abstract.txt || { cat $(HANDOFF)/gds_abstract.txt; rm -f $@; exit 1; }
+	cat $(HANDOFF)/gds_abstract.txt
