@@ -77,6 +77,7 @@ include tools/equiv.mk
 -include tb/bench.mk
 -include tools/sim.mk
 -include tools/checks.mk
+-include tests/mutants/proof.mk
 
 # every landing
 .PHONY: ci signoff
