@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Checks of every landing: model, cases, bench and mutants, the flow through
-# placement with its floorplan check, equivalence, and the early sign-off.
+# Checks of every landing: model, cases, the window reset proof, bench and
+# mutants, the flow through placement with its floorplan check, equivalence,
+# and the early sign-off.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -29,6 +30,7 @@ cases_current() {
 
 step "model tests" python3 -m pytest -q model
 step "cases match the generator" cases_current
+step "proof of the lost window reset" make proof-window-reset
 step "sign-off lock, design, bench, coverage, mutants" \
   signoff run signoff/mapper_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 step "flow through placement and floorplan check" make flow-place
