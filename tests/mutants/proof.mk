@@ -39,7 +39,7 @@ define window_reset_proof
 	  yosys -q -y tests/mutants/prepare.py > $$run/model.log 2>&1; \
 	  status=$$?; cat $$run/model.log; test $$status -eq 0 || fail "no model (exit $$status, $$run/model.log)"; \
 	cp tests/mutants/window_reset.sby $$run/; \
-	sby --dumptasks $$run/window_reset.sby | sort | cmp -s - $$run/groups.txt || \
+	sby --dumptasks $$run/window_reset.sby | LC_ALL=C sort | cmp -s - $$run/groups.txt || \
 	  fail "the tasks of window_reset.sby are not the assertion groups of the model"; \
 	start=$$(date +%s); \
 	(cd $$run && timeout $(PROOF_TIMEOUT) sby -j $(PROOF_THREADS) -f window_reset.sby > sby.log 2>&1); \
