@@ -78,6 +78,7 @@ include tools/equiv.mk
 -include tools/sim.mk
 -include tools/checks.mk
 -include tools/unit.mk
+-include tests/mutants/proof.mk
 
 # every landing
 .PHONY: ci signoff
