@@ -102,3 +102,45 @@ Found while writing the model
      - low
      - The outcome is left open, and the bench keeps configuration words out of the eight cycles before a reset.
      - reset run (asserted by the case generator)
+
+Review of the signed-off block
+------------------------------
+
+A review of what had landed at run 6 listed seven findings. Each names the test or check that was run for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - The clock report's insertion limit had never been seen to fail.
+     - medium
+     - A planted fault builds the tree slower in place (every clock buffer in the regular Vt, each BUFx4 as HB4xp67, which keeps the pin access). The report then fails at 498.5 ps against 350. The regular Vt alone reached only 349.2 ps on the run 7 layout, so sign-off's faults check failed on that first version.
+     - Fault ``clock_tree_slow``, planted by sign-off on every whole run
+   * - Two control mutants survived sign-off's draw.
+     - medium
+     - The seed packer mutant that holds its parameter copy's clock gate open copies the parameters at the first seed instead of the start event. The params run now writes a weight between a read's start event and its first seed and catches it. The chainer mutant that loses the window's reset (``rtl/chainer.sv``, line 107) cannot be told apart from the design after reset, because a window entry is read only where ``window_valid``, which keeps its reset, marks it as written since. A proof by k-induction of the mutated chainer against the RTL from the reset state shows it for every input sequence, and the same proof fails on the inverted reset. The mutant stays a survivor in sign-off's draw, which the bars allow.
+     - params run; ``make proof-window-reset`` (in CI), ``tests/mutants/README.rst``
+   * - The east end of the bench returned every credit at one fixed delay.
+     - medium
+     - The credits run returns credits at random delays of 1 to 16 cycles, in bursts of three to five, and now and then holds one for 40 to 100 cycles, so that the east end holds all four (the longest hold is 89 cycles). The merge table assertion is active in every run.
+     - credits run; fault ``east_extra_credit``
+   * - The score's bit-exactness rests on the log term, which had not been checked over all 65,536 gaps.
+     - high
+     - A unit simulation compares ``log2_gap`` with the model's log term over every gap. It passed on the frozen RTL, so the RTL did not change. It takes under a second and runs in CI.
+     - ``make unit-log2``; fault ``log2_fine_bit``
+   * - A make target carried the simulator's name outside the tools folder.
+     - low
+     - The target is ``make bench-four-state``, defined in the tools' make include.
+     - README and testbench README
+   * - In the README picture the routing hid the placed cells and the bucket RAMs.
+     - low
+     - ``make doc-pictures`` draws the final DEF without routing: RAMs with their instance names, cells by unit, the spare cells and every signal pin with its bus name. The routed picture is kept beside it.
+     - ``doc/layout.png``, ``doc/layout_routed.png``
+   * - The integration notes said that the hand-off SPEF equals sign-off's extraction, which had not been shown.
+     - medium
+     - ``make check-spef`` times the hand-off netlist and SPEF flat in both modes at SS, TT and FF and compares the worst setup and hold slack with sign-off's report. On run 7 all 12 figures agreed within 0.001 ps. A SPEF with 20 fF more on the worst setup endpoint's net fails it by 80 ps.
+     - ``make check-spef`` after every ``make signoff``; the SPEF fault (planted by hand, since it needs a finished sign-off report)
