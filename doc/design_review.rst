@@ -123,7 +123,7 @@ A review of what had landed at run 6 listed seven findings. Each names the test 
    * - Two control mutants survived sign-off's draw.
      - medium
      - The seed packer mutant that holds its parameter copy's clock gate open copies the parameters at the first seed instead of the start event. The params run now writes a weight between a read's start event and its first seed and catches it. The chainer mutant that loses the window's reset (``rtl/chainer.sv``, line 107) cannot be told apart from the design after reset, because a window entry is read only where ``window_valid``, which keeps its reset, marks it as written since. A proof by k-induction of the mutated chainer against the RTL from the reset state shows it for every input sequence, and the same proof fails on the inverted reset. The mutant stays a survivor in sign-off's draw, which the bars allow.
-     - params run; ``make proof-window-reset`` (in CI), ``tests/mutants/README.rst``
+     - params run; ``make proof-window-reset`` (in CI), Surviving mutant: the lost window reset
    * - The east end of the bench returned every credit at one fixed delay.
      - medium
      - The credits run returns credits at random delays of 1 to 16 cycles, in bursts of three to five, and now and then holds one for 40 to 100 cycles, so that the east end holds all four (the longest hold is 89 cycles). The merge table assertion is active in every run.

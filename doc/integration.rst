@@ -91,6 +91,8 @@ Power
 
 ``VDD`` and ``VSS`` are the vertical M7 straps of the slice's grid, which run the full height of the outline. ``pin_order.txt`` lists their positions. The slice routes signals on M1 to M7 only, and the abstract obstructs M1 to M7 over the whole outline, so M8 and M9 are free for the chip's grid, which drops its vias onto the M7 straps.
 
+Metal of the grid on M3 to M5 ends up to 23 nm beyond the north and south edges of the outline, at 15 places on each edge, and the M7 supply pins end 9 nm beyond them. The abstract shows only the pins' extension, so a chip that places slices closer than that north to south must check the spacing there.
+
 The slice's own static drop is held to 3% on each rail at sign-off, with 2 mW counted for each SRAM. The chip's grid drop adds to it, so the chip must budget for both.
 
 Clock and reset
