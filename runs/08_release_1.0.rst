@@ -65,4 +65,4 @@ The picture shows the west and east M4 pins in the middle band, the M3 pins on t
 Not checked in this run
 -----------------------
 
-The DRC deck ran on its default draw of 66 of the 330 windows. Timing, power and IR drop through the RAMs rest on their typical-only view.
+The DRC deck ran on its default draw of 66 of the 330 windows. After the release run, four more draws ran on the same layout (``signoff run --only drc --seed N`` for seeds 2 to 5, each with its own output folder), and each passed (``PASS  drc  3 of 3 items passed``, 748 to 754 s). How many distinct windows the five draws cover together was not counted. Timing, power and IR drop through the RAMs rest on their typical-only view.
