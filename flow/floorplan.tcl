@@ -121,6 +121,28 @@ check_macros
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Edge rows
+# A cell's wells and implants reach up to 22 nm beyond its row, so nothing is
+# placed in the rows on the north and south edges, and the grid leaves out the
+# rails on the die edge. The rows stay, so the core does not change.
+set die [$block getDieArea]
+set row_height [[$tap_master getSite] getHeight]
+set edge_rows [list [$die yMin] [expr {[$die yMin] + $row_height}] [expr {[$die yMax] - $row_height}] [$die yMax]]
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] < [lindex $edge_rows 1] || [$box yMax] > [lindex $edge_rows 2]} {
+    if {[[$inst getMaster] isBlock]} continue
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} {
+      fail "[$inst getName] lies in an edge row"
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+foreach {y0 y1} $edge_rows {
+  odb::dbBlockage_create $block [$die xMin] $y0 [$die xMax] $y1
+}
+
 source flow/pdn.tcl
 
 source flow/spares.tcl

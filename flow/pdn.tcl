@@ -26,6 +26,26 @@ add_pdn_connect -grid rams -layers {M5 M6}
 
 pdngen
 
+# Edge rails
+# The rails on the north and south die edges are centred on the edge, and the
+# via stacks on them and the straps that pdngen stretches to meet them reach
+# up to 23 nm beyond it. The edge rows hold no cells, so those rails and their
+# vias are removed, and every strap is cut back to the die.
+set die [$block getDieArea]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]} continue
+      if {![$box isVia] && [$box getWireShapeType] eq "STRIPE"} {
+        odb::dbSBox_create $swire [$box getTechLayer] \
+          [expr {max([$box xMin], [$die xMin])}] [expr {max([$box yMin], [$die yMin])}] \
+          [expr {min([$box xMax], [$die xMax])}] [expr {min([$box yMax], [$die yMax])}] STRIPE
+      }
+      odb::dbSBox_destroy $box
+    }
+  }
+}
+
 # pdngen also puts into the supply pins the ends of the rails and of the M5
 # and M6 straps at the die edge. Only the M7 straps are to be the block's pins.
 foreach net {VDD VSS} {
@@ -34,7 +54,8 @@ foreach net {VDD VSS} {
     set straps {}
     foreach box [$bpin getBoxes] {
       if {[[$box getTechLayer] getName] eq $top_supply_layer} {
-        lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend straps [list [$box getTechLayer] [expr {max([$box xMin], [$die xMin])}] [expr {max([$box yMin], [$die yMin])}] \
+          [expr {min([$box xMax], [$die xMax])}] [expr {min([$box yMax], [$die yMax])}]]
       }
     }
     odb::dbBPin_destroy $bpin

@@ -116,10 +116,19 @@ filler_placement $fill_cells
 global_connect
 check_placement
 check_supplies
+# The edge rows lie under placement blockages and stay empty.
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+  foreach blockage [$block getBlockages] {
+    set blocked [$blockage getBBox]
+    set dx [expr {min([$box xMax], [$blocked xMax]) - max([$box xMin], [$blocked xMin])}]
+    set dy [expr {min([$box yMax], [$blocked yMax]) - max([$box yMin], [$blocked yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      set row_area [expr {$row_area - double($dx) * $dy}]
+    }
+  }
 }
 set cell_area 0.0
 set taps 0
