@@ -42,7 +42,8 @@ foreach cell $spare_group {
   set master [$db findMaster ${cell}_ASAP7_75t_$spare_flavour]
   set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set spare_groups [expr {[tcl::mathop::* {*}$spare_grid_east] + [tcl::mathop::* {*}$spare_grid_band]}]
+set spare_groups [expr {[tcl::mathop::* {*}$spare_grid_east] + [tcl::mathop::* {*}$spare_grid_band] \
+  + 2 * [tcl::mathop::* {*}$spare_grid_channel]}]
 set spare_area [expr {$spare_area * $spare_groups}]
 
 # Outline: macros, cells with scan flops and the measured growth for the clock

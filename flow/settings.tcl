@@ -46,11 +46,15 @@ set side_pin_margin 2.0
 set south_pin_pitch 1.44
 
 # spare cells for metal-only ECOs, one group for each cell of a grid over the
-# east logic and one over the middle band
+# east logic, the middle band and the channels north and south of it between
+# the RAMs; no register lies further than the reach (um, x plus y) from the
+# centre of a group
 set spare_group {TIELOx1 INVx2 INVx2 BUFx2 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AO22x1 SDFHx1 SDFHx1}
 set spare_flavour R
 set spare_grid_east {3 6}
 set spare_grid_band {3 2}
+set spare_grid_channel {2 3}
+set spare_reach 30.0
 
 # power grid
 set top_supply_layer M7

@@ -1,5 +1,5 @@
-# Spare cell groups, fixed before placement on a grid over the east logic and
-# the middle band. Every cell of group NN is named spare_gNN_KIND_INDEX, and
+# Spare cell groups, fixed before placement on grids over the east logic, the
+# middle band and the channels between the RAMs north and south of it. Every cell of group NN is named spare_gNN_KIND_INDEX, and
 # its inputs share the group's tie-low net spare_gNN_low. The flops are
 # clocked by clk, so that an ECO finds them on the clock tree and timed.
 
@@ -11,9 +11,13 @@ foreach master $spare_masters {
 set site [expr {round($site_width * $dbu)}]
 
 # rows and what already sits in them (taps)
-set rows [lsort -integer -index 0 [lmap row [$block getRows] {
-  list [lindex [$row getOrigin] 1] $row
-}]]
+set rows {}
+foreach row [$block getRows] {
+  set y [lindex [$row getOrigin] 1]
+  if {$y < [lindex $edge_rows 1] || $y >= [lindex $edge_rows 2]} continue
+  lappend rows [list $y $row]
+}
+set rows [lsort -integer -index 0 $rows]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -69,10 +73,14 @@ proc spare_spot {x y} {
 set east_x0 [expr {$bank_block_east + $macro_halo}]
 set band_y0 [expr {$position_height + $macro_halo}]
 set band_y1 [expr {$height - $position_height - $macro_halo}]
+set channel_x0 [expr {$position_width + $macro_halo}]
+set channel_x1 [expr {$x_position_east - $macro_halo}]
 set centres {}
 foreach {region x0 x1 y0 y1} [list \
   $spare_grid_east $east_x0 $width 0 $height \
-  $spare_grid_band 0 [expr {$bank_block_east - $macro_halo}] $band_y0 $band_y1] {
+  $spare_grid_band 0 [expr {$bank_block_east - $macro_halo}] $band_y0 $band_y1 \
+  $spare_grid_channel $channel_x0 $channel_x1 $band_y1 $height \
+  $spare_grid_channel $channel_x0 $channel_x1 0 $band_y0] {
   lassign $region columns lines
   for {set line 0} {$line < $lines} {incr line} {
     for {set column 0} {$column < $columns} {incr column} {

@@ -35,6 +35,9 @@ proc kind {inst} {
   return synthesized
 }
 
+set spare_boxes {}
+set reach {}
+set registers {}
 set kinds {synthesized spare port_buffer setup_repair hold_repair clock_tree tap fill macro}
 foreach kind $kinds {
   dict set count $kind 0
@@ -76,7 +79,57 @@ lappend lines [format "core %.2f x %.2f um, %.1f um2, utilization %.1f%% (cells,
   $core_width $core_height $core_area [expr {100.0 * $used / $core_area}]]
 lappend lines [format "at %g%% and the same aspect ratio (%.2f): %.2f x %.2f um, %.0f um2" \
   $target_pct $aspect $target_width [expr {$target_width * $aspect}] $target_area]
+# Reach of the spare groups: for each unit, the register furthest from the
+# centre of its nearest group, in um along x plus y
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_g([0-9]+)_} [$inst getName] -> group]} continue
+  set box [$inst getBBox]
+  if {[dict exists $spare_boxes $group]} {
+    lassign [dict get $spare_boxes $group] x0 y0 x1 y1
+    dict set spare_boxes $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  } else {
+    dict set spare_boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set spare_centres [lmap {x0 y0 x1 y1} [concat {*}[dict values $spare_boxes]] {
+  list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]
+}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![[$inst getMaster] isSequential] || [string match spare_g* $name]} continue
+  set unit [expr {[regexp {^(u_[a-z0-9_]+)} $name -> unit] ? $unit : "top"}]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set nearest inf
+  foreach centre $spare_centres {
+    set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+  }
+  if {![dict exists $reach $unit] || $nearest > [lindex [dict get $reach $unit] 0]} {
+    dict set reach $unit [list $nearest $name]
+  }
+  dict incr registers $unit
+}
+set spare_misses 0
+lappend lines "" [format "spare groups: %d, %d cells, %.1f um2; largest distance from a register to its nearest group, allowed %.1f um" \
+  [dict size $spare_boxes] [dict get $count spare] [dict get $area spare] $spare_reach]
+lappend lines [format "  %-20s %9s %9s  %s" unit registers distance "furthest register"]
+foreach unit [lsort [dict keys $reach]] {
+  lassign [dict get $reach $unit] distance name
+  set verdict ""
+  if {$distance > $spare_reach} {
+    set verdict "  FAIL"
+    incr spare_misses
+  }
+  lappend lines [format "  %-20s %9d %9.1f  %s%s" $unit [dict get $registers $unit] $distance $name $verdict]
+}
+
 set channel [open $report_file w]
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
+if {[dict size $spare_boxes] == 0 || $spare_misses > 0} {
+  puts stderr "AREA REPORT FAIL: [dict size $spare_boxes] spare groups, $spare_misses units beyond $spare_reach um of a spare group"
+  exit 1
+}

@@ -145,3 +145,10 @@ name = "east_extra_credit"
 patch = "tests/faults/east_extra_credit.patch"
 command = "make bench-run TEST=credits"
 says = "record sent east with no credit held"
+
+[[fault]]
+name = "channel_spares_missing"
+build = "python3 tests/faults/drop_spares.py build/mapper_slice/6_final.def 24 35"
+command = "make -o build/mapper_slice/6_final.def area-report"
+says = "AREA REPORT FAIL: 24 spare groups"
+needs = ["build/mapper_slice/6_final.def"]
