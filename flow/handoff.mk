@@ -119,10 +119,11 @@ $(CHECK_SPEF)/%.tcl: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef scripts/ch
 	  SPEF_FILE=$(HANDOFF)/$(DESIGN).spef THREADS=$(THREADS) openroad -no_splash -threads $(THREADS) -exit scripts/check_spef.tcl)
 
 # The GDS with the abstract over it: outline, pins on their edges and layers,
-# and any shape on M8 or M9
+# and any shape on M8 or M9. It fails on any shape of either beyond the
+# outline, so it runs every time.
 .PHONY: gds-picture
-gds-picture: $(HANDOFF)/gds_abstract.png
-$(HANDOFF)/gds_abstract.png: $(HANDOFF_FROM).gds $(HANDOFF)/$(DESIGN).lef scripts/picture_gds.py
-	GDS_FILE=$(HANDOFF_FROM).gds LEF_FILE=$(HANDOFF)/$(DESIGN).lef IMAGE_FILE=$@ $(PYTHON_EXE) scripts/picture_gds.py \
-	  > $(HANDOFF)/gds_abstract.txt || { cat $(HANDOFF)/gds_abstract.txt; rm -f $@; exit 1; }
+gds-picture: $(HANDOFF_FROM).gds $(HANDOFF)/$(DESIGN).lef scripts/picture_gds.py
+	GDS_FILE=$(HANDOFF_FROM).gds LEF_FILE=$(HANDOFF)/$(DESIGN).lef IMAGE_FILE=$(HANDOFF)/gds_abstract.png \
+	  $(PYTHON_EXE) scripts/picture_gds.py > $(HANDOFF)/gds_abstract.txt 2>&1 \
+	  || { cat $(HANDOFF)/gds_abstract.txt; rm -f $(HANDOFF)/gds_abstract.png; exit 1; }
 	cat $(HANDOFF)/gds_abstract.txt

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# Picture of the GDS with the LEF abstract over it: outline, pins, M7 straps, and any shape on M8 or M9
+# Picture of the GDS with the LEF abstract over it: outline, pins, M7 straps, and any shape on M8 or M9.
+# Fails if any shape of either lies beyond the outline.
 
 import os
 import re
@@ -86,6 +87,32 @@ print(f"shapes on M8 and M9: GDS {upper_gds}, abstract {upper_lef}")
 if unmatched:
     print("abstract pins without a GDS pin shape: " + " ".join(unmatched[:10]))
 
+# Shapes beyond the outline, counted in the GDS's own unit on every layer,
+# texts included, and the abstract's rectangles
+gds_outline = db.Region(db.Box(0, 0, round(size[0] / gds.dbu), round(size[1] / gds.dbu)))
+beyond_gds = {}
+beyond_regions = []
+for index in gds.layer_indexes():
+    extent = gds_top.bbox_per_layer(index)
+    if extent.empty() or gds_outline.bbox().contains(extent.p1) and gds_outline.bbox().contains(extent.p2):
+        continue
+    shapes = db.Region(gds_top.begin_shapes_rec(index))
+    shapes.merged_semantics = False
+    outside = shapes.not_inside(gds_outline)
+    texts = db.Texts(gds_top.begin_shapes_rec(index)).not_interacting(gds_outline)
+    if outside.count() + texts.count():
+        info = gds.get_info(index)
+        beyond_gds[f"{info.layer}/{info.datatype}"] = outside.count() + texts.count()
+        beyond_regions.append(outside.transformed(db.ICplxTrans(gds.dbu / 0.001)))
+lef_outline = db.DBox(0, 0, size[0], size[1])
+beyond_lef = [(layer, box) for layer, box in lef_obstructions + [(layer, box) for pin, layer, box in lef_pins]
+              if not (lef_outline.contains(box.p1) and lef_outline.contains(box.p2))]
+print(f"beyond the outline: {sum(beyond_gds.values())} GDS shapes, {len(beyond_lef)} abstract rectangles")
+for key, number in sorted(beyond_gds.items()):
+    print(f"  GDS layer {key}: {number}")
+for layer, box in beyond_lef[:10]:
+    print(f"  abstract {layer} {box}")
+
 # picture layout
 picture = db.Layout()
 picture.dbu = 0.001
@@ -136,6 +163,9 @@ for pin, layer, box in signal_pins:
     top.shapes(layers[f"{layer} pin"]).insert(marker.to_itype(0.001))
 label(f"mapper_slice, {size[0]:g} x {size[1]:g} um", 0, size[1] + 3, 5)
 label(f"M8, M9: {upper_gds} shapes in GDS, {upper_lef} in LEF", 0, size[1] + 10, 5)
+label(f"beyond the outline: {sum(beyond_gds.values())} in GDS, {len(beyond_lef)} in LEF", 0, size[1] + 17, 5)
+for region in beyond_regions:
+    top.shapes(layers["upper"]).insert(region)
 
 
 # two pins at 80 times their size: the GDS wire and pin shapes with the
@@ -161,7 +191,7 @@ inset("clk", db.DBox(clock.center().x - 0.25, -0.05, clock.center().x + 0.25, 0.
 
 legend = [("obstruction", "LEF obstruction (M4 shown)"), ("M7 pin", "VDD, VSS on M7 (GDS)"), ("M4 pin", "M4 pin (GDS)"),
           ("M3 pin", "M3 pin (GDS)"), ("M4 wire", "M4 wire (GDS)"), ("M3 wire", "M3 wire (GDS)"),
-          ("abstract pin", "pin (LEF)"), ("upper", "M8 or M9 shape")]
+          ("abstract pin", "pin (LEF)"), ("upper", "M8 or M9 shape, or beyond the outline")]
 for index, (key, name) in enumerate(legend):
     x = size[0] + 15
     y = size[1] - 140 - index * 7
@@ -190,10 +220,15 @@ for key, index in layers.items():
     view.insert_layer(view.end_layers(), properties)
 # texts have no extent in the layout, so room is left for them
 area = top.dbbox()
-area = db.DBox(area.left - 3, area.bottom - 3, area.right + 75, area.top + 18)
+area = db.DBox(area.left - 3, area.bottom - 3, area.right + 75, area.top + 25)
 height = 1400
 width = round(height * area.width() / area.height())
 view.save_image_with_options(image_file, width, height, 0, 2, 0, area, False)
 if not os.path.isfile(image_file) or os.path.getsize(image_file) == 0:
     fail(f"no image written to {image_file}")
 print(f"{image_file}: {width} x {height} pixels")
+if beyond_gds or beyond_lef:
+    print(f"OUTLINE FAIL: {sum(beyond_gds.values())} GDS shapes and {len(beyond_lef)} abstract rectangles lie beyond "
+          f"0 to {size[0]:g} by 0 to {size[1]:g} um")
+    sys.exit(1)
+print("OUTLINE PASS")

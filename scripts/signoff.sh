@@ -33,8 +33,9 @@ check "floorplan, utilization, SLVT and scan targets (final layout)" \
 check "equivalence of the placed netlist" make equiv
 check "equivalence of the final netlist" make equiv-final
 check "clock insertion, skew and port registers" make clock-report
-check "area by kind of cell, and the outline at the target utilization" make area-report
+check "area by kind of cell, spare groups within reach of every unit" make area-report
 check "hand-off models against flat timing" make handoff check-models
+check "GDS and abstract within the outline" make gds-picture
 check "four-state X check, RTL and routed netlist" make xcheck NETLIST=$build/6_final.v
 check "scan shift through every chain" make scan-shift NETLIST=$build/6_final.v
 

@@ -147,6 +147,13 @@ command = "make bench-run TEST=credits"
 says = "record sent east with no credit held"
 
 [[fault]]
+name = "grid_beyond_outline"
+build = "python3 tests/faults/overhang_gds.py build/mapper_slice/6_final.gds"
+command = "make -o build/mapper_slice/6_final.gds -o build/mapper_slice/handoff/mapper_slice.lef gds-picture"
+says = "OUTLINE FAIL: 2 GDS shapes and 0 abstract rectangles"
+needs = ["build/mapper_slice/6_final.gds", "build/mapper_slice/handoff/mapper_slice.lef"]
+
+[[fault]]
 name = "channel_spares_missing"
 build = "python3 tests/faults/drop_spares.py build/mapper_slice/6_final.def 24 35"
 command = "make -o build/mapper_slice/6_final.def area-report"
