@@ -127,3 +127,11 @@ gds-picture: $(HANDOFF_FROM).gds $(HANDOFF)/$(DESIGN).lef scripts/picture_gds.py
 	  $(PYTHON_EXE) scripts/picture_gds.py > $(HANDOFF)/gds_abstract.txt 2>&1 \
 	  || { cat $(HANDOFF)/gds_abstract.txt; rm -f $(HANDOFF)/gds_abstract.png; exit 1; }
 	cat $(HANDOFF)/gds_abstract.txt
+
+# Start of sign-off's drop-in check: outline, RAMs and pins of a release,
+# written from its final layout (RELEASE_DEF) and committed
+RELEASE_NAME ?= release 1.0 (commit 168da60)
+.PHONY: drop-in-start
+drop-in-start:
+	@test -f "$(RELEASE_DEF)" || { echo "FAIL: give RELEASE_DEF=FILE, the final DEF of the release"; exit 1; }
+	python3 scripts/write_start_def.py $(RELEASE_DEF) signoff/release_1.0_start.def --release "$(RELEASE_NAME)"

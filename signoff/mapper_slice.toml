@@ -24,6 +24,13 @@ model = ["tb/models/fakeram7_256x32.v"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# Drop-in replacement for release 1.0: the outline, the signal and supply
+# pins and the pin order stay those of its final layout
+[frozen]
+start = "signoff/release_1.0_start.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.1 replaces release 1.0 in the chip without a change to its floorplan"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
