@@ -59,6 +59,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/merge_gds.py
 
 # insertion delay, skew and port register offsets on the extracted layout
 clock-report: $(BUILD)/6_final.def
+	mkdir -p $(BUILD)/reports
 	DEF_FILE=$< REPORT_FILE=$(BUILD)/reports/6_final_clock.txt $(PNR) scripts/clock_report.tcl > $(BUILD)/6_final_clock.log 2>&1 || { tail -n 15 $(BUILD)/6_final_clock.log; exit 1; }
 	cat $(BUILD)/reports/6_final_clock.txt
 
