@@ -57,7 +57,8 @@ MERGE_GDS = $(PYTHON_EXE) scripts/merge_gds.py $(1) $(2) --top $(DESIGN) \
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/merge_gds.py
 	$(call MERGE_GDS,$<,$@) 2>&1 | tee $(BUILD)/6_final_gds.log
 
-# insertion delay, skew and port register offsets on the extracted layout
+# insertion delay, skew, port register offsets and distances on the extracted
+# layout, with every port's first registers in 6_final_clock_ports.txt
 clock-report: $(BUILD)/6_final.def
 	mkdir -p $(BUILD)/reports
 	DEF_FILE=$< REPORT_FILE=$(BUILD)/reports/6_final_clock.txt $(PNR) scripts/clock_report.tcl > $(BUILD)/6_final_clock.log 2>&1 || { tail -n 15 $(BUILD)/6_final_clock.log; exit 1; }
