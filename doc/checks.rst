@@ -1,7 +1,7 @@
 The project's own checks
 ========================
 
-Sign-off judges function, logic, timing, layout and the decks. The checks below cover what it does not measure, and each was run once on a deliberately bad input, in a scratch copy, to see it fail. Fifteen bad inputs are kept in ``tests/faults/`` (marked in the table). Sign-off's ``faults`` check plants fourteen of them on every whole run and requires the check to pass without the fault and fail with it. The SPEF fault needs a finished sign-off report, so it was planted by hand. The others were run by hand once and are not kept.
+Sign-off judges function, logic, timing, layout and the decks. The checks below cover what it does not measure, and each was run once on a deliberately bad input, in a scratch copy, to see it fail. Sixteen bad inputs are kept in ``tests/faults/`` (marked in the table). Sign-off's ``faults`` check plants fifteen of them on every whole run and requires the check to pass without the fault and fail with it. The SPEF fault needs a finished sign-off report, so it was planted by hand. The others were run by hand once and are not kept.
 
 =============================================  ============================================  ====================================================================
 Check                                          Holds                                         Seen to fail on
@@ -25,8 +25,9 @@ Floorplan check (``make check-floorplan``)     outline within the die area goal,
                                                                                              (kept twice: over the goal, and 53.7% on the final layout)
 Equivalence (``make equiv``, ``equiv-final``)  placed and final netlists equal to the RTL    a netlist with one inverter swapped for a buffer (kept, placed netlist)
 Clock report (``make clock-report``)           insertion 350 ps, skew 80 ps, port            the placed layout (no tree, kept), limits of 10 ps skew and 5 ps offset,
-                                               registers within 30 ps of the mean            and a tree in the regular Vt with hold buffers at the leaves (kept:
-                                                                                             insertion 498.5 ps, skew 182.5 ps)
+                                               registers within 30 ps of the mean, and       a tree in the regular Vt with hold buffers at the leaves (kept:
+                                               every register behind an ``ev_*`` or          insertion 498.5 ps, skew 182.5 ps), and the register behind
+                                               ``mg_*`` port within 150 um of its pin        ``ev_in_valid`` moved to the far corner of the die (kept: 243.3 um)
 Global route                                   no overflow before detailed routing           a layer adjustment of 0.93
 Final DRC                                      no router violation                           an M5 stripe added as a short
 Corner models (``make check-models``)          every arc within 10 ps or 3%                  one setup arc raised by 20 ps (kept), one output pin removed, no flat table

@@ -127,6 +127,13 @@ says = "FAIL: insertion delay"
 needs = ["build/mapper_slice/6_final.def"]
 
 [[fault]]
+name = "port_register_far"
+build = "python3 tests/faults/move_port_register.py build/mapper_slice/6_final.def 'u_event_path.west_valid$_SDFF_PP0_'"
+command = "make -o build/mapper_slice/6_final.def clock-report"
+says = "from its pin ev_in_valid, over 150 um"
+needs = ["build/mapper_slice/6_final.def"]
+
+[[fault]]
 name = "outline_over_goal"
 build = "python3 tests/faults/grow_die.py build/mapper_slice/6_final.def 2"
 command = "make -o build/mapper_slice/6_final.def check-floorplan FLOORPLAN_DEF=build/mapper_slice/6_final.def"
