@@ -131,6 +131,31 @@ Every port                                4000       4000        scan shift
 
 The merge link crosses the channel unregistered, so the chip must keep the wire between two instances within what remains of 722 ps after the neighbour's clock-to-output delay. Every budget assumes a ``BUFx4_ASAP7_75t_R`` driver and 5 fF of load, and hold counts from zero. The worst setup path of the slice starts at a port: ``mg_out_credit`` into the east credit counter has 36.4 ps of slack at SS against its 722 ps budget, so the credit wire from the east neighbour must not use more of the budget than stated.
 
+Port registers
+~~~~~~~~~~~~~~
+
+The flow leaves the first registers behind the pins to the placer and timing repair, and ``make clock-report`` measures where they end up. For each signal port it finds every register that an input reaches through combinational cells, or that reaches an output, and gives the Manhattan distance from the pin's centre to the furthest one's D or SI pin (inputs) or output pin (outputs). It also gives the delay inside the slice at SS on its own extraction. An input's delay counts from its input delay to the register pin, so the driving cell's delay into our load is included. An output's delay counts from the register's clock pin to the port, without the clock latency. The table gives each group's furthest register, the delay to it, and the worst delay to any of the group's registers, as measured on the release 1.0 layout. ``build/mapper_slice/reports/6_final_clock_ports.txt`` lists every port.
+
+=================  =====  ============================  ===========  ==============================  ===========
+Ports              Pins   Furthest register (um)        Delay (ps)   Worst delay (ps)                Inside (ps)
+=================  =====  ============================  ===========  ==============================  ===========
+Event inputs       40     83.4 (``ev_in_level[1]``)     150.1        185.1 (``ev_in_tag[9]``)        581
+Event outputs      40     74.0 (``ev_out_tag[2]``)      254.4        311.0 (``ev_out_tag[9]``)       581
+Merge inputs       66     142.4 (``mg_in_score[4]``)    128.4        240.8 (``mg_out_credit``)       359
+Merge outputs      66     91.4 (``mg_out_pos[18]``)     199.9        213.3 (``mg_out_score[6]``)     359
+``rst_n``          1      120.9                         203.3        203.3                           581
+``inst_id``        6      153.8 (``inst_id[5]``)        308.8        366.3 (``inst_id[1]``)          581
+``scan_in``        8      107.5 (``scan_in[0]``)        180.1        184.3 (``scan_in[1]``)          581
+``scan_out``       8      129.9 (``scan_out[1]``)       253.0        253.7 (``scan_out[0]``)         581
+``scan_en``        1      270.1 (every flop)            not timed    not timed                       581
+=================  =====  ============================  ===========  ==============================  ===========
+
+The merge inputs are the ``mg_in_*`` inputs and ``mg_out_credit``, and the merge outputs are the ``mg_out_*`` outputs and ``mg_in_credit``. The last column is the plan's budget inside the slice (1111 ps less the external delay and 30 ps of uncertainty). ``scan_en`` reaches every flop and 136 clock gates, and it is held at 0 in functional mode, so it has no timed path. ``clk`` and the supplies are not measured here. The report fails when a register behind an ``ev_*`` or ``mg_*`` port lies more than 150 um from its pin (``MAX_PORT_REGISTER_UM``). The south ports are listed only, because their registers sit with the logic they serve.
+
+The port registers are not next to their pins. 191 of the 212 link ports have their furthest register more than 30 um away, and 11 more than 120 um. The west merge registers lie as far east as x = 85 um, with the rest of the merge unit, and the one behind ``mg_in_score[4]`` sits 142.4 um from its pin, more than the die's width of 141.12 um. Distance costs little delay here, because the long wires run on M6 and M7. That input reaches its register through one buffer and the reset AND gate in 128.4 ps. The nearest register, 6.2 um from ``ev_in_valid``, needs 161.8 ps, because hold buffers pad its path (hold counts from an external delay of zero).
+
+The merge budget rests on the delays in this table, not on the distance as such. The 722 ps outside leaves 359 ps inside the slice at each end of the link, and the chip's wire between two instances gets what lies between. Each slice must therefore keep every merge input's delay plus its register's setup time, and every merge output's delay, within 359 ps, and its port registers' clock within 30 ps of the mean arrival that the budgets count from. On the release 1.0 layout the worst merge input is ``mg_out_credit`` at 240.8 ps, plus 28.8 ps of setup. The worst merge output is ``mg_out_score[6]`` at 213.3 ps, and the port registers arrive within 17.9 ps of the mean (17.5 ps at sign-off). The input delay counts from the late clock arrival at the register that stands for the mean, and the credit counter captures on its early arrival. Under the 5% derate these lie about 50 ps apart, which also comes out of the 359 ps, so ``mg_out_credit`` keeps only 36.4 ps of slack at sign-off.
+
 Hold margin
 ~~~~~~~~~~~
 
