@@ -305,7 +305,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set expected_groups [expr {[tcl::mathop::* {*}$spare_grid_east] + [tcl::mathop::* {*}$spare_grid_band]}]
+set expected_groups [expr {[tcl::mathop::* {*}$spare_grid_east] + [tcl::mathop::* {*}$spare_grid_band] \
+  + 2 * [tcl::mathop::* {*}$spare_grid_channel]}]
 verdict spares [expr {[llength $spare_groups] == $expected_groups && $spare_cells == $expected_groups * [llength $spare_group]}] \
   "$spare_cells spare cells in [llength $spare_groups] groups (settings: $expected_groups of [llength $spare_group])"
 
