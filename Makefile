@@ -42,7 +42,7 @@ $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
 	$(SYNTH) $(BUILD) $(THREADS) $(RTL) 2>&1 | tee $(BUILD)/1_synth.log
 
 # floorplan, scan swap, power grid and pins
-FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/spares.tcl $(FLOW_COMMON) $(SDC_FILE)
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/spares.tcl flow/port_registers.tcl $(FLOW_COMMON) $(SDC_FILE)
 $(BUILD)/stamps/floorplan: $(BUILD)/1_synth.v FORCE
 	$(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(PNR) $(THREADS),$(PNR_VERSION))
 

@@ -210,6 +210,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+source flow/port_registers.tcl
+
 check_supplies
 check_endpoints
 

@@ -15,6 +15,15 @@ check_endpoints
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# The link port registers, fixed beside their pins for global placement, may
+# be resized and legalized from here on.
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$inst getPlacementStatus] eq "FIRM" && [$master isSequential] && ![$master isBlock] && ![string match spare_g* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 source flow/scan_stitch.tcl
 
 # Each port switches in some mode, so each gets a buffer. The fanout limit

@@ -72,4 +72,7 @@ set max_routing_layer M7
 set clock_wire_layer M5
 set place_density 0.60
 set max_fanout 24
+# The link port registers are fixed beside their pins before placement, and
+# must stay within this distance (um, x plus y) of them.
+set port_register_reach 10.0
 set scan_chains 8

@@ -256,7 +256,7 @@ foreach bterm [$block getBTerms] {
 # The distance limit holds the event and merge links only. The south ports
 # are listed: scan_en reaches every flop, and rst_n, inst_id and the scan
 # chain ends are placed with the logic they serve.
-set max_port_distance [expr {[info exists ::env(MAX_PORT_REGISTER_UM)] ? $::env(MAX_PORT_REGISTER_UM) : 150}]
+set max_port_distance [expr {[info exists ::env(MAX_PORT_REGISTER_UM)] ? $::env(MAX_PORT_REGISTER_UM) : $port_register_reach}]
 set link_distance 0
 set link_row {}
 set far_ports {}

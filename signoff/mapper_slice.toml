@@ -137,7 +137,7 @@ needs = ["build/mapper_slice/6_final.def"]
 name = "port_register_far"
 build = "python3 tests/faults/move_port_register.py build/mapper_slice/6_final.def 'u_event_path.west_valid$_SDFF_PP0_'"
 command = "make -o build/mapper_slice/6_final.def clock-report"
-says = "from its pin ev_in_valid, over 150 um"
+says = "from its pin ev_in_valid, over 10 um"
 needs = ["build/mapper_slice/6_final.def"]
 
 [[fault]]
