@@ -93,7 +93,7 @@ set_propagated_clock [all_clocks]
 # repair at both corners
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 
 # Hold is repaired to 10 ps, which covers the few ps by which our
 # extraction and sign-off's differ at the fast corner.

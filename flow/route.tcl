@@ -46,7 +46,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 
 # scan_en tree
 # Case analysis hides the slew of the scan_en tree, which sign-off holds in

@@ -75,4 +75,8 @@ set max_fanout 24
 # The link port registers are fixed beside their pins before placement, and
 # must stay within this distance (um, x plus y) of them.
 set port_register_reach 10.0
+# Setup is repaired to a margin from the clock tree on. Repaired to zero, the
+# credit counter's input (three full adders) kept 19 ps with the link
+# registers at their pins, against 36 ps in release 1.0.
+set setup_margin 45
 set scan_chains 8
