@@ -35,9 +35,18 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/route
 
 $(BUILD)/5_route.def: $(BUILD)/5_route.odb
 
+# The last hold and setup misses of the routed layout, repaired on its own
+# extraction by the ECO script, with only the touched nets routed again
+ROUTE_ECO_INPUTS := $(BUILD)/5_route.odb flow/eco.tcl $(BACKEND_COMMON)
+$(BUILD)/stamps/route_eco: $(BUILD)/5_route.odb FORCE
+	$(call stamp,routed ECO,$(ROUTE_ECO_INPUTS),$(PNR) $(THREADS),$(PNR_VERSION))
+
+$(BUILD)/5_eco.odb: $(BUILD)/stamps/route_eco
+	ECO_FROM=5_route ECO_TO=5_eco $(PNR) flow/eco.tcl 2>&1 | tee $(BUILD)/5_eco.log
+
 # final database, DEF and netlist
-FINAL_INPUTS := $(BUILD)/5_route.odb flow/finish.tcl $(BACKEND_COMMON)
-$(BUILD)/stamps/final: $(BUILD)/5_route.odb FORCE
+FINAL_INPUTS := $(BUILD)/5_eco.odb flow/finish.tcl $(BACKEND_COMMON)
+$(BUILD)/stamps/final: $(BUILD)/5_eco.odb FORCE
 	$(call stamp,final views,$(FINAL_INPUTS),$(PNR) $(THREADS),$(PNR_VERSION))
 
 $(BUILD)/6_final.def: $(BUILD)/stamps/final

@@ -15,6 +15,7 @@ foreach library $liberty_files {
   read_liberty -corner fast [string map {_SS_ _FF_} $library]
 }
 set source_stage [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_final"}]
+set target [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "7_eco"}]
 read_db $build_dir/$source_stage.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
@@ -36,14 +37,14 @@ if {[info exists ::env(ECO_SPEF_DIR)]} {
   read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
   read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
 } else {
-  set spef $build_dir/7_eco_before.spef
+  set spef $build_dir/${target}_before.spef
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
 }
 read_constraints $sdc_file
-report_checks -path_delay max -corner slow -group_path_count 10 -digits 1 > $reports/7_eco_before_setup.txt
-report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/7_eco_before_hold.txt
+report_checks -path_delay max -corner slow -group_path_count 10 -digits 1 > $reports/${target}_before_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/${target}_before_hold.txt
 
 remove_fillers
 
@@ -79,8 +80,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 read_constraints $sdc_file
 
-# hold
-set hold_margin 10
+# Hold is repaired to 12 ps on extracted wires. The routed layout's own
+# extraction and sign-off's differed by up to 1.2 ps at the fast corner.
+set hold_margin 12
 repair_timing -hold -hold_margin $hold_margin
 
 # Cells that kept their master are locked while the new and resized cells
@@ -112,10 +114,10 @@ puts "eco: $touched routed nets touched, [expr {[llength [$block getInsts]] - $c
 global_route -end_incremental
 
 # route, antennas and fill
-detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/${target}_drc.rpt -droute_end_iter 64 -verbose 1
 if {[check_antennas] > 0} {
   repair_antennas -ratio_margin 10
-  detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $reports/${target}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 set fill_cells {}
 foreach flavour {R L SL} {
@@ -127,24 +129,24 @@ check_placement
 check_supplies
 
 set physical_cells [concat [list $tap_cell] $fill_cells]
-write_db $build_dir/7_eco.odb
-write_def $build_dir/7_eco.def
-write_verilog -remove_cells $physical_cells $build_dir/7_eco.v
+write_db $build_dir/$target.odb
+write_def $build_dir/$target.def
+write_verilog -remove_cells $physical_cells $build_dir/$target.v
 
 # reports on extracted wires, after the database is written
-set spef $build_dir/7_eco.spef
+set spef $build_dir/$target.spef
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
 read_constraints $sdc_file
 foreach corner {slow fast} {
-  report_checks -path_delay max -corner $corner -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/7_eco_setup_$corner.txt
-  report_checks -path_delay min -corner $corner -group_path_count 10 -digits 1 > $reports/7_eco_hold_$corner.txt
+  report_checks -path_delay max -corner $corner -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/${target}_setup_$corner.txt
+  report_checks -path_delay min -corner $corner -group_path_count 10 -digits 1 > $reports/${target}_hold_$corner.txt
 }
-set channel [open $reports/7_eco_drc.rpt]
+set channel [open $reports/${target}_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
-set metrics [open $reports/7_eco_metrics.txt w]
+set metrics [open $reports/${target}_metrics.txt w]
 foreach scene [sta::scenes] {
   puts $metrics [format "setup_wns_%s_ps %.1f" [$scene name] [expr {1e12 * [sta::worst_slack_scene $scene max]}]]
   puts $metrics [format "hold_wns_%s_ps %.1f" [$scene name] [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
@@ -153,9 +155,9 @@ puts $metrics [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
 puts $metrics "touched_nets $touched"
 puts $metrics "router_violations $violations"
 close $metrics
-puts [read [open $reports/7_eco_metrics.txt]]
+puts [read [open $reports/${target}_metrics.txt]]
 report_design_area
 
 if {$violations > 0} {
-  fail "$violations router violations after the ECO ($reports/7_eco_drc.rpt)"
+  fail "$violations router violations after the ECO ($reports/${target}_drc.rpt)"
 }

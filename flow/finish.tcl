@@ -14,7 +14,7 @@ foreach library $liberty_files {
   read_liberty -corner slow $library
   read_liberty -corner fast [string map {_SS_ _FF_} $library]
 }
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_eco.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
