@@ -103,7 +103,7 @@ module mapper_slice_tb;
 
   // case files, with the line count in entry 0
   string test;
-  logic [31:0] setup_lines [0:3];
+  logic [31:0] setup_lines [0:6];
   logic [40:0] event_lines [0:EVENT_LINES];
   logic [95:0] west_lines [0:WEST_LINES];
   logic [67:0] expected_lines [0:EXPECTED_LINES];
@@ -115,6 +115,11 @@ module mapper_slice_tb;
   bit credit_listed = 1'b0;
   int credit_count = 0;
   int inputs_end = 0;
+
+  // what a run may ask of the link, 0 where it asks nothing
+  int credit_limit = 0;
+  int drain_minimum = 0;
+  int table_bound = 0;
 
   // reset runs in the event file and the record segments between them
   int reset_count = 0;
@@ -145,6 +150,7 @@ module mapper_slice_tb;
   bit west_credit_seen = 1'b0;
   int east_outstanding = 0;
   int east_due [$];
+  int east_sent_cycles [$];
   int east_sent = 0;
   int east_last_due = -1;
 
@@ -156,6 +162,9 @@ module mapper_slice_tb;
   int longest_hold = 0;
   int burst_length = 0;
   int bursts = 0;
+  bit hold_drained = 1'b0;
+  int drains = 0;
+  int longest_credit_delay = 0;
 
   // record offered in the first accepting cycle after a reset
   bit restart_record_waiting = 1'b0;
@@ -253,10 +262,17 @@ module mapper_slice_tb;
     $readmemh({folder, "west.hex"}, west_lines);
     $readmemh({folder, "expected.hex"}, expected_lines);
 
-    if (setup_lines[0] !== 32'd2 || &setup_lines[1] || &setup_lines[2] || !(&setup_lines[3]))
-      fail("setup.hex must hold a count of 2, the instance ID and the credit delay");
+    if (!(setup_lines[0] inside {32'd2, 32'd5}))
+      fail("setup.hex must hold a count of 2, or of 5 with the link limits");
+    else if (&setup_lines[setup_lines[0]] || !(&setup_lines[setup_lines[0] + 1]))
+      fail($sformatf("setup.hex does not hold exactly its count of %0d lines", setup_lines[0]));
     inst_id = setup_lines[1][5:0];
     credit_delay = int'(setup_lines[2][15:0]);
+    if (setup_lines[0] == 32'd5) begin
+      credit_limit = int'(setup_lines[3][15:0]);
+      drain_minimum = int'(setup_lines[4][15:0]);
+      table_bound = int'(setup_lines[5][15:0]);
+    end
 
     // one delay a record from credits.hex
     credit_listed = credit_delay == CREDIT_LIST;
@@ -424,6 +440,7 @@ module mapper_slice_tb;
     restart_record_waiting = 1'b0;
     east_outstanding = 0;
     east_due.delete();
+    east_sent_cycles.delete();
     east_sent = 0;
     east_last_due = -1;
     west_waiting.delete();
@@ -460,6 +477,7 @@ module mapper_slice_tb;
       end
     end
     east_sent++;
+    east_sent_cycles.push_back(cycle);
     east_last_due = cycle + 1 + delay > east_last_due + 1 ? cycle + 1 + delay : east_last_due + 1;
     east_due.push_back(east_last_due);
   endtask
@@ -474,9 +492,13 @@ module mapper_slice_tb;
         stall_cycles++;
         if (hold_cycles > CREDIT_CONTRACT)
           late_stall_cycles++;
+        if (!hold_drained)
+          drains++;
+        hold_drained = 1'b1;
       end
     end else begin
       hold_cycles = 0;
+      hold_drained = 1'b0;
     end
   endtask
 
@@ -578,6 +600,12 @@ module mapper_slice_tb;
     // east end
     mg_out_credit = 1'b0;
     if (accepting(cycle) && east_due.size() != 0 && east_due[0] == cycle) begin
+      int delay;
+      delay = cycle - east_sent_cycles.pop_front();
+      if (delay > longest_credit_delay)
+        longest_credit_delay = delay;
+      if (credit_limit != 0 && delay > credit_limit)
+        fail($sformatf("credit returned %0d cycles after its record, beyond the link contract of %0d", delay, credit_limit));
       mg_out_credit = 1'b1;
       void'(east_due.pop_front());
       east_outstanding--;
@@ -663,8 +691,13 @@ module mapper_slice_tb;
                  matched_records, restart_events, restart_records);
         $display("credit stall cycles %0d, %0d of them more than %0d cycles into a hold", stall_cycles, late_stall_cycles, CREDIT_CONTRACT);
         $display("east end held every credit for up to %0d cycles and returned %0d bursts of three or more", longest_hold, bursts);
+        $display("credit drains %0d, each credit returned at most %0d cycles after its record", drains, longest_credit_delay);
         if (credit_listed && stall_cycles == 0)
           fail("the east end never ran out of credits while a west record was waiting");
+        if (drains < drain_minimum)
+          fail($sformatf("the east end drained the credits %0d times, fewer than the minimum of %0d", drains, drain_minimum));
+        if (table_bound != 0)
+          $display("merge table bound %0d entries", table_bound);
         finish_run();
       end
 
