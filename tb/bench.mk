@@ -1,7 +1,9 @@
 # Testbench in Verilator, run from the repository root
 
 RTL_FILES ?= rtl/mapper_pkg.sv $(filter-out rtl/mapper_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard tb/models/*.v)
-BENCH_FILES ?= tb/mapper_slice_tb.sv
+# The table checker binds to the RTL's merge unit, so it attaches to nothing in a
+# netlist. It is left out of the sign-off bench, which sees only the ports.
+BENCH_FILES ?= tb/mapper_slice_tb.sv tb/merge_table_bound.sv
 BENCH_TOP ?= mapper_slice_tb
 BENCH_TESTS ?= workload config chain window reads queue params merge rowhead reset credits
 BENCH_PERIOD_NS ?= 1.111
@@ -12,8 +14,11 @@ CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 
 BENCH_SIM := $(BENCH_DIR)/V$(BENCH_TOP)
 
-# a run passes when it prints BENCH PASS and no failure
-bench_verdict = grep -qx 'BENCH PASS' $(1) && ! grep -qE '^(BENCH FAIL|ERROR)|%Error' $(1)
+# A run passes when it prints BENCH PASS and no failure. A run that states a table
+# bound must also show the checker's peak, or the bound went unchecked.
+bench_verdict = grep -qx 'BENCH PASS' $(1) && ! grep -qE '^(BENCH FAIL|ERROR)|%Error' $(1) && \
+  { ! grep -q '^merge table bound' $(1) || grep -q '^merge table peak' $(1) || \
+    { echo "$(1): no merge table peak, the table checker did not run"; false; }; }
 
 .PHONY: bench bench-build bench-run
 
