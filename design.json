@@ -55,7 +55,8 @@
       "+test=merge",
       "+test=rowhead",
       "+test=reset",
-      "+test=credits"
+      "+test=credits",
+      "+test=credits_contract"
     ]
   },
   "spec": "doc/plan.rst",

@@ -74,6 +74,7 @@ class Case:
         self.next_tag = 0x10000 + (seed << 10)
         self.bucket_junk = False
         self.setup_registers = []
+        self.limits = ()
 
     # traffic
 
@@ -286,7 +287,8 @@ class Case:
     def finish(self, result):
         folder = os.path.join(CASES, self.name)
         os.makedirs(folder, exist_ok=True)
-        model.write_case(folder, self.inst_id, self.credit_delay, self.events, self.west_records, result)
+        model.write_case(folder, self.inst_id, self.credit_delay, self.events, self.west_records, result,
+                         self.limits)
         mapped = result.stats["mapped_reads"]
         print(f"{self.name:9s} reads {len(self.reads):4d} mapped {mapped:4d} records {len(result.records):4d} "
               f"drops {result.stats['dropped_seeds']:3d} anchors {result.stats['anchors_chained']:6d} "
@@ -1370,6 +1372,94 @@ def make_credits(window):
     return case, result
 
 
+
+# east end keeping the link contract
+
+CREDIT_CONTRACT = 16
+TABLE_BOUND = 16
+ROW_LAG = 67
+CONTRACT_DRAINS = 40
+
+
+class ContractLink(model.Slice):
+    """Counts the spans without an east credit in which a record waited, and the latest credit."""
+
+    def __init__(self, *args):
+        super().__init__(*args)
+        self.draining = False
+
+    def merge_cycle(self, cycle, west):
+        if self.east_returns.get(cycle):
+            self.draining = False
+        waits = self.stats["east_credit_waits"]
+        super().merge_cycle(cycle, west)
+        if self.stats["east_credit_waits"] > waits and not self.draining:
+            self.stats["credit_drains"] += 1
+            self.draining = True
+
+    def send(self, cycle, record):
+        super().send(cycle, record)
+        delay = self.east_last_return - self.sent[-1][0]
+        self.stats["credit_delay_longest"] = max(self.stats["credit_delay_longest"], delay)
+
+
+def contract_credit_delays(rng, count):
+    """Delays of 0 to 15, so that every credit is back within 16 cycles, and mostly 10 or more."""
+    return [rng.randint(10, 15) if rng.random() < 0.7 else rng.randrange(10) for _ in range(count)]
+
+
+def make_credits_contract(window):
+    case = Case("credits_contract", inst_id=0x1B, seed=22, window=window)
+    case.setup(weight=64, coef=0, max_dist=0xFFFF, band=8, head=0)
+    rng = case.rng
+
+    # Reads come in groups whose west records arrive together, as behind a slow
+    # result upstream. A group spans at most 49 cycles, so that its first record
+    # is still within the row's lag when the group is released.
+    groups = []
+    for group in range(40):
+        reads = []
+        for n in range(rng.randint(5, 8)):
+            length = rng.randint(6, 7)
+            origin = 0x70000 + 0x1000 * group + 0x100 * n
+            hits = {q: [(0, origin + q)] for q in range(5, length) if q == 5 or rng.random() < 0.5}
+            reads.append(case.read(length, hits))
+        groups.append(reads)
+    case.idle(100)
+
+    case.build()
+    local = case.run().local
+    count = 0
+    for reads in groups:
+        release = reads[-1].close_cycle + rng.randint(12, 16)
+        for read in reads:
+            score = local[read.tag].score + rng.choice((-8, 0, 8))
+            case.west_after(read, release - read.close_cycle, score, count % 2, 0x5000 + count)
+            count += 1
+    case.build()
+    case.credit_delay = contract_credit_delays(rng, 4096)
+    result = case.run(slice_class=ContractLink)
+    case.credit_delay = case.credit_delay[:len(result.records)]
+    case.limits = (CREDIT_CONTRACT, CONTRACT_DRAINS, TABLE_BOUND)
+
+    check_common(case, result)
+    closes = {read.tag: read.close_cycle for read in case.reads}
+    lag = max(earliest - closes[record.tag] for earliest, record in case.west_records)
+    require(lag <= ROW_LAG, f"credits_contract: a west record {lag} cycles after its read closed")
+    require(result.stats["credit_delay_longest"] == CREDIT_CONTRACT,
+            f"credits_contract: latest credit {result.stats['credit_delay_longest']} cycles after its record")
+    require(result.stats["table_peak"] <= TABLE_BOUND,
+            f"credits_contract: table peak {result.stats['table_peak']} over the bound of {TABLE_BOUND}")
+    require(result.stats["credit_drains"] >= CONTRACT_DRAINS,
+            f"credits_contract: {result.stats['credit_drains']} credit drains")
+    require(result.stats["passed"] == 0 and result.stats["merged"] == count, "credits_contract: records without an entry")
+    require(result.stats["merge_local_wins"] > 0 and result.stats["merge_west_wins"] > 0, "credits_contract: winners")
+    print(f"credits_contract: credit drains {result.stats['credit_drains']}, table peak {result.stats['table_peak']}, "
+          f"west lag up to {lag}")
+    case.finish(result)
+    return case, result
+
+
 # reset in mid-traffic
 
 def make_reset(window):
@@ -1574,6 +1664,7 @@ MAKERS = {
     "workload": make_workload, "config": make_config, "chain": make_chain, "window": make_window,
     "reads": make_reads, "queue": make_queue, "params": make_params, "merge": make_merge,
     "rowhead": make_rowhead, "reset": make_reset, "credits": make_credits,
+    "credits_contract": make_credits_contract,
 }
 
 

@@ -698,10 +698,12 @@ def write_hex(path, values, digits):
             handle.write(f"{value:0{digits}x}\n")
 
 
-def write_case(folder, inst_id, credit_delay, events, west_records, result):
+def write_case(folder, inst_id, credit_delay, events, west_records, result, limits=()):
     listed = not isinstance(credit_delay, int)
     with open(f"{folder}/setup.hex", "w") as handle:
-        handle.write(f"{2:08x}\n{inst_id:02x}\n{CREDIT_LIST if listed else credit_delay:04x}\n")
+        handle.write(f"{2 + len(limits):08x}\n{inst_id:02x}\n{CREDIT_LIST if listed else credit_delay:04x}\n")
+        for value in limits:
+            handle.write(f"{value:04x}\n")
     if listed:
         write_hex(f"{folder}/credits.hex", credit_delay, 4)
     write_hex(f"{folder}/events.hex", [event.encode() for event in events], 11)

@@ -5,7 +5,7 @@ RTL_FILES ?= rtl/mapper_pkg.sv $(filter-out rtl/mapper_pkg.sv,$(wildcard rtl/*.s
 # netlist. It is left out of the sign-off bench, which sees only the ports.
 BENCH_FILES ?= tb/mapper_slice_tb.sv tb/merge_table_bound.sv
 BENCH_TOP ?= mapper_slice_tb
-BENCH_TESTS ?= workload config chain window reads queue params merge rowhead reset credits
+BENCH_TESTS ?= workload config chain window reads queue params merge rowhead reset credits credits_contract
 BENCH_PERIOD_NS ?= 1.111
 BENCH_DIR ?= build/bench
 
