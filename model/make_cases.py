@@ -1447,11 +1447,12 @@ def make_credits_contract(window):
     lag = max(earliest - closes[record.tag] for earliest, record in case.west_records)
     require(lag <= ROW_LAG, f"credits_contract: a west record {lag} cycles after its read closed")
     require(result.stats["credit_delay_longest"] == CREDIT_CONTRACT,
-            f"credits_contract: latest credit {result.stats['credit_delay_longest']} cycles after its record")
+            f"credits_contract: latest credit {result.stats['credit_delay_longest']} cycles after its record, "
+            f"not at the contract's {CREDIT_CONTRACT}")
     require(result.stats["table_peak"] <= TABLE_BOUND,
             f"credits_contract: table peak {result.stats['table_peak']} over the bound of {TABLE_BOUND}")
     require(result.stats["credit_drains"] >= CONTRACT_DRAINS,
-            f"credits_contract: {result.stats['credit_drains']} credit drains")
+            f"credits_contract: {result.stats['credit_drains']} credit drains, fewer than {CONTRACT_DRAINS}")
     require(result.stats["passed"] == 0 and result.stats["merged"] == count, "credits_contract: records without an entry")
     require(result.stats["merge_local_wins"] > 0 and result.stats["merge_west_wins"] > 0, "credits_contract: winners")
     print(f"credits_contract: credit drains {result.stats['credit_drains']}, table peak {result.stats['table_peak']}, "
