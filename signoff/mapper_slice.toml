@@ -145,3 +145,15 @@ name = "east_extra_credit"
 patch = "tests/faults/east_extra_credit.patch"
 command = "make bench-run TEST=credits"
 says = "record sent east with no credit held"
+
+[[fault]]
+name = "credit_beyond_contract"
+patch = "tests/faults/credit_beyond_contract.patch"
+command = "make bench-run TEST=credits_contract"
+says = "credit returned 17 cycles after its record, beyond the link contract of 16"
+
+[[fault]]
+name = "table_bound_lowered"
+patch = "tests/faults/table_bound_lowered.patch"
+command = "make bench-run TEST=credits_contract"
+says = "merge table holds 9 entries, over the bound of 8"
