@@ -1,7 +1,7 @@
 The project's own checks
 ========================
 
-Sign-off judges function, logic, timing, layout and the decks. The checks below cover what it does not measure, and each was run once on a deliberately bad input, in a scratch copy, to see it fail. Fifteen bad inputs are kept in ``tests/faults/`` (marked in the table). Sign-off's ``faults`` check plants fourteen of them on every whole run and requires the check to pass without the fault and fail with it. The SPEF fault needs a finished sign-off report, so it was planted by hand. The others were run by hand once and are not kept.
+Sign-off judges function, logic, timing, layout and the decks. The checks below cover what it does not measure, and each was run once on a deliberately bad input, in a scratch copy, to see it fail. Seventeen bad inputs are kept in ``tests/faults/`` (marked in the table). Sign-off's ``faults`` check plants sixteen of them on every whole run and requires the check to pass without the fault and fail with it. The SPEF fault needs a finished sign-off report, so it was planted by hand. The others were run by hand once and are not kept.
 
 =============================================  ============================================  ====================================================================
 Check                                          Holds                                         Seen to fail on
@@ -15,7 +15,14 @@ Unit simulation (``make unit-log2``)           ``log2_gap`` equal to the model's
 Mutant proof (``make proof-window-reset``)     the chainer without its window reset equals   the inverted window reset (``make proof-window-reset-bad``, a real
                                                the RTL from the reset state                  trace at step 2)
 Merge table assertion (``rtl/merge_unit.sv``)  the table never fills in any bench run          a table that reports itself full at two entries (kept)
-Case generator (``model/make_cases.py``)       every listed case really occurs               a west record sent 5 cycles after its read closed
+Credit contract and drains (bench)             no credit later than a case's stated delay,   a credit 17 cycles after its record (credits_contract run, kept), a
+                                               at least the case's stated number of drains   drain minimum of 256 against 59 drains
+Table checker (``tb/merge_table_bound.sv``)    the RTL's table within a case's stated        a stated bound of 8 under a peak of 10 (kept; seen to fail in Verilator
+                                               bound, in the project's own RTL runs          and the four-state simulator), and the bench built without the checker,
+                                                                                             which the make verdict fails for want of a peak
+Case generator (``model/make_cases.py``)       every listed case really occurs, and the      a west record sent 5 cycles after its read closed; for credits_contract,
+                                               credits_contract case within its limits       delays up to 16, delays that never reach 16 cycles, a table bound of
+                                                                                             8, a minimum of 100 drains and a lag limit of 50 cycles
 Model tests (``model/test_model.py``)          fixed-point rules, hash, queue and sorter     the review example's expected score changed from 257 to 256
 Flow through placement                         no unmatched SDC query, no unconstrained      an SDC with ``ev_outt_*``, an SDC without the output delays of
                                                endpoint, legal RAMs, connected supplies      ``ev_out_*``, RAM channels of -6 um, a grid without the RAM straps

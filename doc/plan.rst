@@ -74,7 +74,7 @@ The local result of a read is ready at most 64 cycles after its closing event re
 
 A record then moves east at three cycles an instance, exactly like the events, so its lag behind the closing event does not grow with the instance index. It grows only when the record waits for a local result, and every instance has its result within the same 64 cycles, so the lag stays at 67 cycles. A credit stall at the east end of the row holds the records of every instance at once, so it adds once and not once for each instance. The east end returns a credit within 16 cycles, and the credit takes about 3 cycles to reach the sender, so a record waits at most about 19 cycles for a credit. With 3 cycles to merge and send, an entry at instance 15 lives at most about 67 + 19 + 3 = 89 cycles.
 
-Mapped reads close at least six cycles apart, so at most floor(89 / 6) + 1 = 15 entries are live when the next read closes and needs its own, that is 16 entries at the bound. A 16-entry table would be exactly full there, with no margin for the pipeline estimates above or for records bunched behind a slow result. With 32 entries there are 16 to spare, which covers an entry lifetime of up to about 190 cycles. The case generator requires that the model's table never fills in any case, and an assertion in the merge unit stops any bench run in which the RTL's table fills. A filled table would also show as a missing record wherever the lost local result would have won the merge.
+Mapped reads close at least six cycles apart, so at most floor(89 / 6) + 1 = 15 entries are live when the next read closes and needs its own, that is 16 entries at the bound. A 16-entry table would be exactly full there, with no margin for the pipeline estimates above or for records bunched behind a slow result. With 32 entries there are 16 to spare, which covers an entry lifetime of up to about 190 cycles. The case generator requires that the model's table never fills in any case, and an assertion in the merge unit stops any bench run in which the RTL's table fills. The credits_contract run holds the table to 16 entries while its east end keeps the contract and still drains the slice's credits. The generator checks the model's table for it, and a checker bound into the merge unit checks the RTL's. A filled table would also show as a missing record wherever the lost local result would have won the merge.
 
 Size
 ----
@@ -196,28 +196,29 @@ Test cases
 
 ``model/make_cases.py`` writes one folder a bench run under ``tests/cases/``. Every case writes all 1,024 bucket entries, then the position rows it uses, then the registers, and only then sends traffic. The generator asserts that each case exercises what it is for (drops in the queue run, a full sorter, saturation, a negative pair term that wins, the window edge) and, for most features, that a model with that feature broken gives different records.
 
-============  ==================================================================================
-Run           Covers
-============  ==================================================================================
-workload      One event every cycle, every seed exactly one hit, the slice as row head, 150 reads of 30 to 80 events
-config        Writes and lookups of every RAM, lane ranges and counts, quantizer at every threshold, targeting, broadcast, abandoned and reserved packets, a read of 65,600 events
-chain         g = 0, 1, 2 and large, a gap cost above min(dx, dy, w), saturation at 0 and 0xFFFF, both gap signs, a reverse-strand read
-window        Best predecessor at distances 1, 2, 3, ``WINDOW_DEPTH`` and ``WINDOW_DEPTH`` + 1, reads that would pair across a boundary, a full wrap of the read order
-reads         Reads of five and six events, reads without anchors, a start that closes an open read, level events outside reads
-queue         Queue drops, markers kept beside a drop, the sorter full and flushing
-params        Parameter writes while the previous read is in the sorter and between a read's start event and its first seed, disabling and enabling in mid-read
-merge         Both arrival orders, ties, records without an entry, a missing west record
-rowhead       Row head sending in order, credits returned 17 cycles after each record (D = 16, one cycle beyond the row's contract), a flush after drain and traffic after it
-reset         Two resets in mid-traffic, an event and a record in the first accepting cycle
-credits       Credits returned at random delays within the row's contract, in bursts, and now and then held for 40 to 100 cycles beyond it (the model's table peaks at 19 of 32 entries), at the row head and at an ordinary instance
-============  ==================================================================================
+================  ==================================================================================
+Run               Covers
+================  ==================================================================================
+workload          One event every cycle, every seed exactly one hit, the slice as row head, 150 reads of 30 to 80 events
+config            Writes and lookups of every RAM, lane ranges and counts, quantizer at every threshold, targeting, broadcast, abandoned and reserved packets, a read of 65,600 events
+chain             g = 0, 1, 2 and large, a gap cost above min(dx, dy, w), saturation at 0 and 0xFFFF, both gap signs, a reverse-strand read
+window            Best predecessor at distances 1, 2, 3, ``WINDOW_DEPTH`` and ``WINDOW_DEPTH`` + 1, reads that would pair across a boundary, a full wrap of the read order
+reads             Reads of five and six events, reads without anchors, a start that closes an open read, level events outside reads
+queue             Queue drops, markers kept beside a drop, the sorter full and flushing
+params            Parameter writes while the previous read is in the sorter and between a read's start event and its first seed, disabling and enabling in mid-read
+merge             Both arrival orders, ties, records without an entry, a missing west record
+rowhead           Row head sending in order, credits returned 17 cycles after each record (D = 16, one cycle beyond the row's contract), a flush after drain and traffic after it
+reset             Two resets in mid-traffic, an event and a record in the first accepting cycle
+credits           Credits returned at random delays within the row's contract, in bursts, and now and then held for 40 to 100 cycles beyond it (the model's table peaks at 19 of 32 entries), at the row head and at an ordinary instance
+credits_contract  Every credit back within 16 cycles of its record while groups of west records drain the slice's credits at least 40 times, and the table within the bound of 16 entries above, at an ordinary instance
+================  ==================================================================================
 
 The files are ``$readmemh`` text, one hexadecimal value a line, with the number of following lines on the first line (8 digits). Cycle 0 is the first accepting cycle after the bench's own initial reset.
 
 =================  =======  =========================================================================
 File               Digits   Line
 =================  =======  =========================================================================
-``setup.hex``      2, 4     ``inst_id``, then the east credit delay D (a credit returns D + 1 cycles after the record's cycle, so 0 means the next cycle), or FFFF when ``credits.hex`` gives it
+``setup.hex``      2, 4     ``inst_id``, then the east credit delay D (a credit returns D + 1 cycles after the record's cycle, so 0 means the next cycle), or FFFF when ``credits.hex`` gives it, then optionally the most cycles from a record to its credit, the fewest credit drains and the table bound, each 0 when not asked
 ``credits.hex``    4        D of each record sent east since the last reset, in order. The east end returns one credit a cycle, oldest first
 ``events.hex``     11       One line a cycle: [40] ``rst_n`` low, [39] valid, [38] cfg, [37] end, [36] start, [35:16] tag, [15:0] level
 ``west.hex``       24       [95:64] earliest cycle, [63:0] record
