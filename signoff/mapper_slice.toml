@@ -173,3 +173,15 @@ build = "python3 tests/faults/drop_spares.py build/mapper_slice/6_final.def 24 3
 command = "make -o build/mapper_slice/6_final.def area-report"
 says = "AREA REPORT FAIL: 24 spare groups"
 needs = ["build/mapper_slice/6_final.def"]
+
+[[fault]]
+name = "credit_beyond_contract"
+patch = "tests/faults/credit_beyond_contract.patch"
+command = "make bench-run TEST=credits_contract"
+says = "credit returned 17 cycles after its record, beyond the link contract of 16"
+
+[[fault]]
+name = "table_bound_lowered"
+patch = "tests/faults/table_bound_lowered.patch"
+command = "make bench-run TEST=credits_contract"
+says = "merge table holds 9 entries, over the bound of 8"
