@@ -137,7 +137,7 @@ needs = ["build/mapper_slice/6_final.def"]
 name = "port_register_far"
 build = "python3 tests/faults/move_port_register.py build/mapper_slice/6_final.def 'u_event_path.west_valid$_SDFF_PP0_'"
 command = "make -o build/mapper_slice/6_final.def clock-report"
-says = "from its pin ev_in_valid, over 10 um"
+says = "from its pin ev_in_valid, over 10.0 um"
 needs = ["build/mapper_slice/6_final.def"]
 
 [[fault]]
@@ -149,9 +149,9 @@ needs = ["build/mapper_slice/6_final.def"]
 
 [[fault]]
 name = "utilization_under_target"
-build = "python3 tests/faults/grow_die.py build/mapper_slice/6_final.def 2"
+build = "python3 tests/faults/grow_die.py build/mapper_slice/6_final.def 3"
 command = "make -o build/mapper_slice/6_final.def check-floorplan FLOORPLAN_DEF=build/mapper_slice/6_final.def"
-says = "utilization  FAIL  53.70% of the core (final layout"
+says = "utilization  FAIL  53.66% of the core (final layout"
 needs = ["build/mapper_slice/6_final.def"]
 
 [[fault]]
