@@ -29,12 +29,18 @@ Flow through placement                         no unmatched SDC query, no uncons
 Floorplan check (``make check-floorplan``)     outline within the die area goal,             ``ev_out_level[3]`` moved by 96 nm (kept), one SI pin disconnected, a
                                                utilization, SLVT share, RAMs, mirror pins,   utilization band of 55 to 60%, an SLVT limit of 4%, the run 6 outline
                                                layers, eight balanced chains, spare cells    (30,485 um2, 53.4%, no spares), an outline two 2.16 um steps taller
-                                                                                             (kept twice: over the goal, and 53.7% on the final layout)
+                                                                                             (kept: over the goal) and three steps taller (kept: 53.66% on the final
+                                                                                             layout)
 Equivalence (``make equiv``, ``equiv-final``)  placed and final netlists equal to the RTL    a netlist with one inverter swapped for a buffer (kept, placed netlist)
 Clock report (``make clock-report``)           insertion 350 ps, skew 80 ps, port            the placed layout (no tree, kept), limits of 10 ps skew and 5 ps offset,
                                                registers within 30 ps of the mean, and       a tree in the regular Vt with hold buffers at the leaves (kept:
                                                every register behind an ``ev_*`` or          insertion 498.5 ps, skew 182.5 ps), and the register behind
-                                               ``mg_*`` port within 150 um of its pin        ``ev_in_valid`` moved to the far corner of the die (kept: 243.3 um)
+                                               ``mg_*`` port within 10 um of its pin         ``ev_in_valid`` moved to the far corner of the die (kept: 243.1 um),
+                                                                                             and release 1.0's layout (142.4 um)
+Area report (``make area-report``)             every unit's registers within 30 um of the    release 1.0's layout (78.9 um, seven units over), the channel groups
+                                               centre of a spare group                       removed (kept: ten units over)
+GDS picture (``make gds-picture``)             no shape of the GDS or the abstract beyond    release 1.0's GDS (13,071 shapes and 39 abstract rectangles), an M1
+                                               the outline, on any layer                     rail and an M5 strap end added beyond the south edge (kept)
 Global route                                   no overflow before detailed routing           a layer adjustment of 0.93
 Final DRC                                      no router violation                           an M5 stripe added as a short
 Corner models (``make check-models``)          every arc within 10 ps or 3%                  one setup arc raised by 20 ps (kept), one output pin removed, no flat table

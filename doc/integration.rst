@@ -46,30 +46,30 @@ The models carry setup and hold of each input to ``clk``, the delay from ``clk``
 Size
 ----
 
-The outline is 141.12 um wide and 211.68 um tall (29,872.3 um2), exactly 1.5 times as tall as wide, and the core fills it. The rows end 0.018 um short of the east edge, less than one site. The figures below are from ``make area-report`` on the final layout of run 7, in um2.
+The outline is 141.12 um wide and 211.68 um tall (29,872.3 um2), exactly 1.5 times as tall as wide, and the core fills it. The rows end 0.018 um short of the east edge, less than one site, and the rows on the north and south edges are left empty. The figures below are from ``make area-report`` on the final layout of run 10, in um2.
 
 ==================================  ========  =========
 Kind                                Cells     Area
 ==================================  ========  =========
-From synthesis (resized or not)     50,285    8,508.7
-Spare cells                         288       36.4
-Port buffers                        224       17.0
-Setup and slew repair               3,775     265.7
-Hold repair                         3,387     272.5
-Clock tree                          736       109.0
-Standard cells, all                 58,695    9,209.3
-Taps                                4,668     136.1
+From synthesis (resized or not)     50,196    8,515.5
+Spare cells                         432       54.6
+Port buffers                        235       17.8
+Setup and slew repair               4,162     283.3
+Hold repair                         4,942     383.3
+Clock tree                          674       105.6
+Standard cells, all                 60,641    9,360.0
+Taps                                4,652     135.7
 SRAMs                               8         7,022.4
 ==================================  ========  =========
 
-Standard cells, taps and SRAMs fill 54.8% of the core, and fill and decap cells take the rest of the rows. The specification's goal is a die of at most 30,148 um2, which is 54% of the cells, taps and SRAMs of the earlier run 4 layout. The Mapper slice design plan derives the outline (Size).
+Standard cells, taps and SRAMs fill 55.3% of the core, and fill and decap cells take the rest of the rows. The specification's goal is a die of at most 30,148 um2, which is 54% of the cells, taps and SRAMs of the earlier run 4 layout. The Mapper slice design plan derives the outline (Size).
 
 Spare cells
 ~~~~~~~~~~~
 
-The slice holds 288 spare cells for a metal-only ECO, in 24 groups of 12: a tie-low cell, two INVx2, two BUFx2, two NAND2x1, two NOR2x1, an AO22x1 and two SDFHx1 scan flops, all in the regular Vt. Eighteen groups lie on a 3 by 6 grid over the east logic and six on a 3 by 2 grid over the middle band (see the layout picture). The kit has no mux cell, so an AO22 with an inverter serves as one.
+The slice holds 432 spare cells for a metal-only ECO, in 36 groups of 12: a tie-low cell, two INVx2, two BUFx2, two NAND2x1, two NOR2x1, an AO22x1 and two SDFHx1 scan flops, all in the regular Vt. Eighteen groups lie on a 3 by 6 grid over the east logic, six on a 3 by 2 grid over the middle band, and six on a 2 by 3 grid over each channel between the position RAMs north and south of the band (see the layout picture). The kit has no mux cell, so an AO22 with an inverter serves as one. Every register lies within 30 um (along x plus y) of the centre of a group, and ``make area-report`` gives the furthest for each unit. On run 10 it was 27.0 um (``u_merge_unit``), and 26.0 um for the configuration decoder, whose nearest group in release 1.0 had been 78.9 um away.
 
-Each cell is named ``spare_gNN_KIND_INDEX`` and every input of group NN is tied to the net ``spare_gNN_low``, so an ECO script finds the cells with ``get_cells spare_g*`` and the nearest group from their locations. An ECO disconnects the inputs it needs from the tie net and connects them to the nets it changes. The cells are placed fixed and marked do-not-touch, so no repair step has moved them. The spare flops hang on the clock tree (11,500 clock sinks in all, 48 of them spare), their D, SI and SE inputs are tied low, and they are not on any scan chain, so a flop that an ECO uses must be added to a chain by hand if it is to be tested.
+Each cell is named ``spare_gNN_KIND_INDEX`` and every input of group NN is tied to the net ``spare_gNN_low``, so an ECO script finds the cells with ``get_cells spare_g*`` and the nearest group from their locations. An ECO disconnects the inputs it needs from the tie net and connects them to the nets it changes. The cells are placed fixed and marked do-not-touch, so no repair step has moved them. The spare flops hang on the clock tree (11,524 registers in all, 72 of them spare), their D, SI and SE inputs are tied low, and they are not on any scan chain, so a flop that an ECO uses must be added to a chain by hand if it is to be tested.
 
 Pins
 ----
@@ -91,7 +91,7 @@ Power
 
 ``VDD`` and ``VSS`` are the vertical M7 straps of the slice's grid, which run the full height of the outline. ``pin_order.txt`` lists their positions. The slice routes signals on M1 to M7 only, and the abstract obstructs M1 to M7 over the whole outline, so M8 and M9 are free for the chip's grid, which drops its vias onto the M7 straps.
 
-Metal of the grid on M3 to M5 ends up to 23 nm beyond the north and south edges of the outline, at 15 places on each edge, and the M7 supply pins end 9 nm beyond them. The abstract shows only the pins' extension, so a chip that places slices closer than that north to south must check the spacing there.
+Every shape of the GDS and of the abstract lies within the outline, on every layer. The M7 straps end exactly at the north and south edges, and the rows on those edges hold no cells, so slices can abut north to south. In release 1.0 grid metal on M3 to M5 ended up to 23 nm beyond those edges and the supply pins 9 nm beyond them. ``make gds-picture`` fails on any shape beyond the outline.
 
 The slice's own static drop is held to 3% on each rail at sign-off, with 2 mW counted for each SRAM. The chip's grid drop adds to it, so the chip must budget for both.
 
@@ -134,27 +134,27 @@ The merge link crosses the channel unregistered, so the chip must keep the wire 
 Port registers
 ~~~~~~~~~~~~~~
 
-The flow leaves the first registers behind the pins to the placer and timing repair, and ``make clock-report`` measures where they end up. For each signal port it finds every register that an input reaches through combinational cells, or that reaches an output, and gives the Manhattan distance from the pin's centre to the furthest one's D or SI pin (inputs) or output pin (outputs). It also gives the delay inside the slice at SS on its own extraction. An input's delay counts from its input delay to the register pin, so the driving cell's delay into our load is included. An output's delay counts from the register's clock pin to the port, without the clock latency. The table gives each group's furthest register, the delay to it, and the worst delay to any of the group's registers, as measured on the release 1.0 layout. ``build/mapper_slice/reports/6_final_clock_ports.txt`` lists every port.
+The registers behind the link pins sit beside them. The floorplan fixes every register that an ``ev_*`` or ``mg_*`` port reaches through logic in the free sites nearest its pin before placement (214 registers for 212 ports, three of them the east credit counter behind ``mg_out_credit``), and placement only legalizes and resizes them. ``make clock-report`` measures where they end up. For each signal port it finds every register that an input reaches through combinational cells, or that reaches an output, and gives the Manhattan distance from the pin's centre to the furthest one's D or SI pin (inputs) or output pin (outputs), and the delay inside the slice at SS on its own extraction. An input's delay counts from its input delay to the register pin, so the driving cell's delay into our load is included. An output's delay counts from the register's clock pin to the port, without the clock latency. The report fails when a link port's register lies more than 10 um from its pin. ``build/mapper_slice/reports/6_final_clock_ports.txt`` lists every port. The table is from the final layout of run 10.
 
-=================  =====  ============================  ===========  ==============================  ===========
-Ports              Pins   Furthest register (um)        Delay (ps)   Worst delay (ps)                Inside (ps)
-=================  =====  ============================  ===========  ==============================  ===========
-Event inputs       40     83.4 (``ev_in_level[1]``)     150.1        185.1 (``ev_in_tag[9]``)        581
-Event outputs      40     74.0 (``ev_out_tag[2]``)      254.4        311.0 (``ev_out_tag[9]``)       581
-Merge inputs       66     142.4 (``mg_in_score[4]``)    128.4        240.8 (``mg_out_credit``)       359
-Merge outputs      66     91.4 (``mg_out_pos[18]``)     199.9        213.3 (``mg_out_score[6]``)     359
-``rst_n``          1      120.9                         203.3        203.3                           581
-``inst_id``        6      153.8 (``inst_id[5]``)        308.8        366.3 (``inst_id[1]``)          581
-``scan_in``        8      107.5 (``scan_in[0]``)        180.1        184.3 (``scan_in[1]``)          581
-``scan_out``       8      129.9 (``scan_out[1]``)       253.0        253.7 (``scan_out[0]``)         581
-``scan_en``        1      270.1 (every flop)            not timed    not timed                       581
-=================  =====  ============================  ===========  ==============================  ===========
+=================  =====  ============================  ==============================  ===========
+Ports              Pins   Furthest register (um)        Worst delay (ps)                Inside (ps)
+=================  =====  ============================  ==============================  ===========
+Event inputs       40     1.1 (``ev_in_tag``)           188.2 (``ev_in_tag[0]``)        581
+Event outputs      40     0.9 (``ev_out_tag``)          177.9 (``ev_out_level[4]``)     581
+Merge inputs       66     4.1 (``mg_out_credit``)       202.7 (``mg_out_credit``)       359
+Merge outputs      66     1.7 (``mg_in_credit``)        178.1 (``mg_out_pos[26]``)      359
+``rst_n``          1      153.3                         230.2                           581
+``inst_id``        6      205.1 (``inst_id[5]``)        320.0 (``inst_id[5]``)          581
+``scan_in``        8      113.6                         188.8 (``scan_in[1]``)          581
+``scan_out``       8      128.6                         258.6 (``scan_out[1]``)         581
+``scan_en``        1      270.4 (every flop)            not timed                       581
+=================  =====  ============================  ==============================  ===========
 
-The merge inputs are the ``mg_in_*`` inputs and ``mg_out_credit``, and the merge outputs are the ``mg_out_*`` outputs and ``mg_in_credit``. The last column is the plan's budget inside the slice (1111 ps less the external delay and 30 ps of uncertainty). ``scan_en`` reaches every flop and 136 clock gates, and it is held at 0 in functional mode, so it has no timed path. ``clk`` and the supplies are not measured here. The report fails when a register behind an ``ev_*`` or ``mg_*`` port lies more than 150 um from its pin (``MAX_PORT_REGISTER_UM``). The south ports are listed only, because their registers sit with the logic they serve.
+The merge inputs are the ``mg_in_*`` inputs and ``mg_out_credit``, and the merge outputs are the ``mg_out_*`` outputs and ``mg_in_credit``. The last column is the plan's budget inside the slice (1111 ps less the external delay and 30 ps of uncertainty). ``scan_en`` reaches every flop and 136 clock gates, and it is held at 0 in functional mode, so it has no timed path. ``clk`` and the supplies are not measured here. The south ports are listed only, because their registers sit with the logic they serve.
 
-The port registers are not next to their pins. 191 of the 212 link ports have their furthest register more than 30 um away, and 11 more than 120 um. The west merge registers lie as far east as x = 85 um, with the rest of the merge unit, and the one behind ``mg_in_score[4]`` sits 142.4 um from its pin, more than the die's width of 141.12 um. Distance costs little delay here, because the long wires run on M6 and M7. That input reaches its register through one buffer and the reset AND gate in 128.4 ps. The nearest register, 6.2 um from ``ev_in_valid``, needs 161.8 ps, because hold buffers pad its path (hold counts from an external delay of zero).
+An input register at its pin still needs 160 to 203 ps at SS. Hold counts from an external delay of zero at the mean clock arrival, which the early derate moves ahead of the register's late arrival, so hold repair puts delay on every input (three hold buffers behind ``ev_in_tag[0]``, ``mg_in_tag[2]`` and ``ev_in_valid``, after the port buffer and the reset AND gate). The outputs now leave in at most 178.1 ps, against 311.0 ps in release 1.0, where the registers lay up to 142.4 um from their pins.
 
-The merge budget rests on the delays in this table, not on the distance as such. The 722 ps outside leaves 359 ps inside the slice at each end of the link, and the chip's wire between two instances gets what lies between. Each slice must therefore keep every merge input's delay plus its register's setup time, and every merge output's delay, within 359 ps, and its port registers' clock within 30 ps of the mean arrival that the budgets count from. On the release 1.0 layout the worst merge input is ``mg_out_credit`` at 240.8 ps, plus 28.8 ps of setup. The worst merge output is ``mg_out_score[6]`` at 213.3 ps, and the port registers arrive within 17.9 ps of the mean (17.5 ps at sign-off). The input delay counts from the late clock arrival at the register that stands for the mean, and the credit counter captures on its early arrival. Under the 5% derate these lie about 50 ps apart, which also comes out of the 359 ps, so ``mg_out_credit`` keeps only 36.4 ps of slack at sign-off.
+The merge budget rests on these delays. The 722 ps outside leaves 359 ps inside the slice at each end of the link, and the chip's wire between two instances gets what lies between. Each slice must therefore keep every merge input's delay plus its register's setup time, and every merge output's delay, within 359 ps, and its port registers' clock within 30 ps of the mean arrival that the budgets count from. The input delay counts from the late clock arrival at the register that stands for the mean, and a port register captures on its early arrival. Under the 5% derate these lie about 50 ps apart, which also comes out of the 359 ps.
 
 Hold margin
 ~~~~~~~~~~~

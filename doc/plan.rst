@@ -98,14 +98,14 @@ At the 50,000-cell target, with about 7,000 scan flops at 0.36 um2 and the other
 The RTL was frozen at commit a59331f, with ``WINDOW_DEPTH`` at 18 (the first synthesis gave 46,995 cells at 16, 48,281 at 17 and 51,528 at 18). Since then the merge unit has gained one assertion (its table never fills), which adds no logic. The measured figures of the frozen design set the outline. The floorplan script takes the synthesized cells, the growth of the scan swap and a growth of 7% for the tree, hold buffers and repair, which the first routed run measured, and adds the spare cells and the RAMs:
 
 =============================================  ==============
-Figure (floorplan of run 7)                    Value
+Figure (floorplan of run 10)                   Value
 =============================================  ==============
 Synthesized cells, registers                   50,588, 11,452
 Cells from synthesis, before scan               7,682 um2
 Scan swap                                         835 um2
-Spare cells (288)                                  36 um2
+Spare cells (432)                                  55 um2
 SRAMs                                           7,022 um2
-Core at 54%, taps included                     30,189 um2
+Core at 54%, taps included                     30,223 um2
 Height, rounded down to 2.16 um                211.68 um
 Width, two thirds of the height                141.12 um
 Die                                            29,872.3 um2
@@ -113,12 +113,14 @@ Die                                            29,872.3 um2
 
 The height is a whole number of 2.16 um steps (eight rows, and a whole number of M4 tracks), so the north RAMs end at the core's edge with their pins on tracks. One step moves the utilization by about 1.1 points. The script rounds the height down, so the utilization lands at the target or just above it, and the width is then exactly two thirds of the height. The width is not a whole number of sites, so the rows end less than one site short of the east edge.
 
-The specification's die area goal is at most 30,148 um2, which is 54% of the 16,280 um2 of standard cells, taps and RAMs in the layout of run 4. The built outline is 29,872.3 um2. On the final layout of run 7 the standard cells (9,209.3 um2), taps (136.1 um2) and RAMs (7,022.4 um2) fill 54.8% of the core. The floorplan check fails an outline over the goal and a final utilization under 54%.
+The specification's die area goal is at most 30,148 um2, which is 54% of the 16,280 um2 of standard cells, taps and RAMs in the layout of run 4. The built outline is 29,872.3 um2. On the final layout of run 10 the standard cells (9,360.0 um2), taps (135.7 um2) and RAMs (7,022.4 um2) fill 55.3% of the core. Release 1.0 filled 54.8%; the spare groups, the port registers at the pins and the repair to a setup margin added 151 um2. The floorplan check fails an outline over the goal and a final utilization under 54%.
 
 Spare cells
 ~~~~~~~~~~~
 
-A metal-only ECO after release needs cells that are already placed. The floorplan places 24 groups of 12 spare cells before placement: 18 groups on a 3 by 6 grid over the east logic and 6 on a 3 by 2 grid over the middle band. Each group holds a tie-low cell, two inverters, two buffers, two NAND2, two NOR2, an AO22 and two scan flops (SDFHx1), all in the regular Vt. The kit has no mux cell, so an AO22 with an inverter serves as one. That makes 288 cells and 36.4 um2, which count toward utilization.
+A metal-only ECO after release needs cells that are already placed. The floorplan places 36 groups of 12 spare cells before placement: 18 groups on a 3 by 6 grid over the east logic, 6 on a 3 by 2 grid over the middle band, and 6 on a 2 by 3 grid over each of the channels north and south of the band, between the position RAMs. Each group holds a tie-low cell, two inverters, two buffers, two NAND2, two NOR2, an AO22 and two scan flops (SDFHx1), all in the regular Vt. The kit has no mux cell, so an AO22 with an inverter serves as one. That makes 432 cells and 54.6 um2, which count toward utilization.
+
+Every register must lie within 30 um (along x plus y) of the centre of a spare group. An ECO that puts a spare gate into a register's input cone adds a wire there and one back, and at 30 um each way that is about 10 fF of wire (0.17 fF/um in the kit's wire model), which a BUFx2 drives and a fix of a few gates can absorb. The grids are sized for it: the east grid's cells are 19 by 35 um, the band's 27 by 15 um and the channels' 23 by 29 um, so no point lies more than about 27 um from a cell's centre. The channel grids were added in release 1.1, because the configuration decoder, seed packer, hasher, sorter and bank logic lie there and their nearest group had been up to 79 um away. ``make area-report`` gives, for each unit, the register furthest from its nearest group, and fails above 30 um.
 
 Every input of a group is tied to its tie-low cell, whose net is named ``spare_gNN_low``. The cells are named ``spare_gNN_KIND_INDEX``, so an ECO script finds them with ``get_cells spare_g*``. They are fixed and marked do-not-touch, so no repair step resizes, moves or removes them. The spare flops hang on the clock tree, so an ECO needs no new clock wiring, and they are left out of the scan chains.
 
@@ -138,7 +140,9 @@ East logic          80.5 to 141   0 to 212      Anchor queue, sorter, chainer, m
 
 In the north block, from the west edge, sit the position RAM of bank 0 (flipped so its pins face east), a 13 um channel, the bucket RAM of bank 0 (pins west), a gap, the bucket RAM of bank 1 (pins east), a 13 um channel and the position RAM of bank 1 (pins west). The south block is the same, mirrored. Macros sit flush with the die edges, with halos for taps and pin access.
 
-The west and east pins lie in the middle band as mirror pairs, at equal height and on the same layer. The port registers of both links should sit close to their pins, because the merge port leaves only 359 ps inside the macro at each end. The flow leaves them to the placer and timing repair, and their distance from the pins has not been measured; sign-off's port budgets are met. Clock, reset, scan and ``inst_id`` pins use the south edge. The event stream crosses over the RAMs on M5 to M7. On the estimates the east logic is the densest region (about 57%), so the queue and sorter may move into the middle band if placement shows congestion there.
+The west and east pins lie in the middle band as mirror pairs, at equal height and on the same layer. The registers behind the link pins sit beside them, because the merge port leaves only 359 ps inside the macro at each end and the chip's wire between two slices should be all that lies between two registers. The floorplan fixes each register that an ``ev_*`` or ``mg_*`` port reaches through logic (214 registers for 212 ports, three of them the east credit counter) in the free sites nearest its pin before placement, and frees them again after global placement. Each must end within 10 um (along x plus y) of its pin, which allows for legalization and for two registers in one row, and the clock report fails beyond that. In release 1.0 they were left to the placer and lay up to 142.4 um from their pins.
+
+The rows on the north and south edges stay empty under placement blockages. A cell's wells and implants reach 22 nm beyond its row, and the rails on the die edge would put half their width and their vias beyond it, so every shape of the layout stays within the outline. Clock, reset, scan and ``inst_id`` pins use the south edge. The event stream crosses over the RAMs on M5 to M7. On the estimates the east logic is the densest region (about 57%), so the queue and sorter may move into the middle band if placement shows congestion there.
 
 Clocking
 --------
@@ -184,7 +188,7 @@ Every flop is a scan flop with a synchronous reset. Eight chains are stitched by
 Power
 -----
 
-The grid has rails on M1 and M2, straps on M5 and M6, and vertical straps on M7 that are the block's VDD and VSS pins. M8 and M9 belong to the chip. Each RAM's M4 supply pins join the M5 straps above it. Static IR drop must stay within 3% on each rail, with 2 mW counted for each SRAM.
+The grid has rails on M1 and M2, straps on M5 and M6, and vertical straps on M7 that are the block's VDD and VSS pins. M8 and M9 belong to the chip. The grid script leaves out the two rails on the die edge with their via stacks, and ends every strap and supply pin at the die edge, so that no grid metal lies beyond the outline. Each RAM's M4 supply pins join the M5 straps above it. Static IR drop must stay within 3% on each rail, with 2 mW counted for each SRAM.
 
 Verification
 ------------
