@@ -24,7 +24,7 @@ File                           Contents
 
 The GDS is ``build/mapper_slice/6_final.gds``. Its SRAMs are black boxes, because the kit's fakeram macros have no layout.
 
-The SPEF is extracted from the final DEF by the open tool that sign-off runs, with the kit's rules and via resistances. The router's own extraction reads about 15% more capacitance and is not used here. ASAP7 has one set of extraction rules, so one SPEF serves all three corners. ``make check-spef`` shows that the hand-off netlist and SPEF give sign-off's figures: it times them flat in both modes at SS, TT and FF and compares the worst setup and hold slack with sign-off's report. On run 7 the SPEF held 60,624 nets and 68.39 pF, and all twelve figures agreed within 0.001 ps. The check runs after every ``make signoff``.
+The SPEF is extracted from the final DEF by the open tool that sign-off runs, with the kit's rules and via resistances. The router's own extraction reads about 15% more capacitance and is not used here. ASAP7 has one set of extraction rules, so one SPEF serves all three corners. ``make check-spef`` shows that the hand-off netlist and SPEF give sign-off's figures: it times them flat in both modes at SS, TT and FF and compares the worst setup and hold slack with sign-off's report. On run 7 the SPEF held 60,624 nets and 68.39 pF, and on runs 7 and 10 all twelve figures agreed within 0.001 ps. The check runs after every ``make signoff``.
 
 Shift mode needs care in a timer of the OpenSTA family. The kit's clock gate (``ICGx1``) has a ``when`` condition on its clock arcs, ``(ENA) + (!ENA * SE)``, and with ``scan_en`` held high by case analysis the timer passes no clock edge through the gate. The registers behind every gate then drop out of shift timing, and out of the mean arrival that the port budgets count from, which moved input paths by up to 7 ps on run 6. Sign-off and ``make check-spef`` read copies of the sequential Liberty without that condition, and the chip should do the same when it times shift flat.
 
@@ -98,17 +98,17 @@ The slice's own static drop is held to 3% on each rail at sign-off, with 2 mW co
 Clock and reset
 ---------------
 
-``clk`` is the only clock. Clock insertion inside the slice is at most 350 ps, with at most 80 ps of skew over every register and SRAM clock pin, at SS with extracted parasitics. These limits let one chip-level tree balance all 64 instances. The table gives the insertion that the chip's tree must balance, from run 7: sign-off's mean arrival at the registers, and the ``min_clock_tree_path`` and ``max_clock_tree_path`` of each model for a rising edge at the ``clk`` pin with a 20 ps transition.
+``clk`` is the only clock. Clock insertion inside the slice is at most 350 ps, with at most 80 ps of skew over every register and SRAM clock pin, at SS with extracted parasitics. These limits let one chip-level tree balance all 64 instances. The table gives the insertion that the chip's tree must balance, from run 10: sign-off's mean arrival at the registers, and the ``min_clock_tree_path`` and ``max_clock_tree_path`` of each model for a rising edge at the ``clk`` pin with a 20 ps transition.
 
 ======  ====================  ===================  ===================
 Corner  Mean arrival (ps)     Model, earliest      Model, latest
 ======  ====================  ===================  ===================
-SS      267.2                 241.9                290.1
-TT      197.3                 181.7                218.5
-FF      158.0                 147.0                177.1
+SS      277.7                 248.8                299.9
+TT      205.6                 187.5                224.4
+FF      164.6                 151.4                181.9
 ======  ====================  ===================  ===================
 
-The skew at SS is 33.1 ps (sign-off), and the port registers arrive within 17.5 ps of the mean arrival.
+The skew at SS is 35.3 ps (sign-off), and the port registers arrive within 18.5 ps of the mean arrival. Release 1.0 had 267.2 ps of mean arrival at SS, so the chip's tree must be balanced again for release 1.1.
 
 ``rst_n`` is synchronous and asserted low. It must be held low for at least two cycles, and the second cycle with ``rst_n`` high at the pin is the first in which the slice accepts an event or a record. The chip must reset a row as a whole, on one net released in one cycle, so that both ends of every merge link restart together with a credit counter of 4. Resetting one instance alone loses the records and credits held at its links.
 
@@ -129,7 +129,7 @@ Ports                                     Input      Output      Mode
 Every port                                4000       4000        scan shift
 ========================================  =========  ==========  ==================
 
-The merge link crosses the channel unregistered, so the chip must keep the wire between two instances within what remains of 722 ps after the neighbour's clock-to-output delay. Every budget assumes a ``BUFx4_ASAP7_75t_R`` driver and 5 fF of load, and hold counts from zero. The worst setup path of the slice starts at a port: ``mg_out_credit`` into the east credit counter has 36.4 ps of slack at SS against its 722 ps budget, so the credit wire from the east neighbour must not use more of the budget than stated.
+The merge link crosses the channel unregistered, so the chip must keep the wire between two instances within what remains of 722 ps after the neighbour's clock-to-output delay. Every budget assumes a ``BUFx4_ASAP7_75t_R`` driver and 5 fF of load, and hold counts from zero. In release 1.0 the worst setup path of the slice started at ``mg_out_credit`` (36.4 ps at SS). In release 1.1 the flow repairs setup to a margin, and every path, the port paths included, has at least 75.7 ps at SS against its budget, so the link wires must still not use more of the budget than stated.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -159,7 +159,7 @@ The merge budget rests on these delays. The 722 ps outside leaves 359 ps inside 
 Hold margin
 ~~~~~~~~~~~
 
-Inside the slice the worst hold slack is 9.1 ps, at FF in both modes, on a scan connection between two chainer flops behind different clock gates. Flat timing at the chip sees the slice's tree with the chip's clock transition and derates, and hold inside a block can come out a few ps worse there than alone. The 9.1 ps is the margin that the slice leaves for that. At the ports, the models carry each input's hold requirement, and the closest model arc agrees with flat timing within 5.8 ps at SS, 3.7 at TT and 2.7 at FF.
+Inside the slice the worst hold slack is 12.7 ps, at FF in both modes, on a scan connection between two flops of a chainer pair evaluator (``half_log_c[1]`` into ``match_c[7]``). Flat timing at the chip sees the slice's tree with the chip's clock transition and derates, and hold inside a block can come out a few ps worse there than alone. The 12.7 ps is the margin that the slice leaves for that (9.1 ps in release 1.0). At the ports, the models carry each input's hold requirement, and the closest model arc agrees with flat timing within 4.8 ps at SS, 3.4 at TT and 2.6 at FF.
 
 Link contract
 -------------
