@@ -1,14 +1,14 @@
 name,figure,value
 mapper_slice,bench_events_per_kcycle,1000
-mapper_slice,cell_area_um2,9209.28
+mapper_slice,cell_area_um2,9360.02
 mapper_slice,core_area_um2,29868.5
 mapper_slice,die_area_um2,29872.3
 mapper_slice,excepted_endpoints,0
 mapper_slice,exceptions,2
-mapper_slice,hold_slack_ns,0.009062
+mapper_slice,hold_slack_ns,0.012744
 mapper_slice,period_ns,1.111
-mapper_slice,power_mw,45.8016
-mapper_slice,setup_slack_ns,0.036358
+mapper_slice,power_mw,45.938
+mapper_slice,setup_slack_ns,0.075691
 mapper_slice,synth_cells,50588
 mapper_slice,timed_endpoints,47748
-mapper_slice,wire_length_um,449735
+mapper_slice,wire_length_um,467361
