@@ -47,4 +47,4 @@ Static IR drop                 0.64%              0.62%
 Shapes beyond the outline      13,071             0
 =============================  =================  =================
 
-The hold repair grew by 1,555 cells, most of them on the link inputs, whose registers now sit at their pins with little wire in front of them. Not run on this layout: further DRC draws beyond sign-off's own sample.
+The hold repair grew by 1,555 cells, most of them on the link inputs, whose registers now sit at their pins with little wire in front of them. Four more DRC draws (``signoff run --only drc --seed N``, seeds 2 to 5, 487 to 510 s each) passed on the same layout, each on 66 of the 330 windows.
