@@ -1,9 +1,7 @@
 #!/usr/bin/env bash
-# Checks of every landing: model, cases, the log table, bench and mutants, the flow through
-# placement with its floorplan check, equivalence, and the early sign-off.
-# Checks of every landing: model, cases, the window reset proof, bench and
-# mutants, the flow through placement with its floorplan check, equivalence,
-# and the early sign-off.
+# Checks of every landing: model, cases, log2_gap, the window reset proof and
+# its bounded check, bench and mutants, the flow through placement with its
+# floorplan check, equivalence, and the early sign-off.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -35,6 +33,7 @@ step "cases match the generator" cases_current
 step "log2_gap over every gap" make unit-log2
 step "bench runs in four states" make bench-four-state
 step "proof of the lost window reset" make proof-window-reset
+step "window reset groups together, bounded" make proof-window-reset-joint
 step "sign-off lock, design, bench, coverage, mutants" \
   signoff run signoff/mapper_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 step "flow through placement and floorplan check" make flow-place
