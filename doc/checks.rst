@@ -14,6 +14,8 @@ Unit simulation (``make unit-log2``)           ``log2_gap`` equal to the model's
                                                over all 65,536 gaps
 Mutant proof (``make proof-window-reset``)     the chainer without its window reset equals   the inverted window reset (``make proof-window-reset-bad``, a real
                                                the RTL from the reset state                  trace at step 2)
+Mutant proof's groups together                 every group from reset for 15 cycles, none    group g8 made false, ``window_valid[8]`` bounded one place short
+(``make proof-window-reset-joint``)            assumed                                       (``make proof-window-reset-joint-bad``, a real trace at step 10)
 Merge table assertion (``rtl/merge_unit.sv``)  the table never fills in any bench run          a table that reports itself full at two entries (kept)
 Case generator (``model/make_cases.py``)       every listed case really occurs               a west record sent 5 cycles after its read closed
 Model tests (``model/test_model.py``)          fixed-point rules, hash, queue and sorter     the review example's expected score changed from 257 to 256
