@@ -14,6 +14,8 @@ Unit simulation (``make unit-log2``)           ``log2_gap`` equal to the model's
                                                over all 65,536 gaps
 Mutant proof (``make proof-window-reset``)     the chainer without its window reset equals   the inverted window reset (``make proof-window-reset-bad``, a real
                                                the RTL from the reset state                  trace at step 2)
+Mutant proof's groups together                 every group from reset for 15 cycles, none    group g8 made false, ``window_valid[8]`` bounded one place short
+(``make proof-window-reset-joint``)            assumed                                       (``make proof-window-reset-joint-bad``, a real trace at step 10)
 Merge table assertion (``rtl/merge_unit.sv``)  the table never fills in any bench run          a table that reports itself full at two entries (kept)
 Credit contract and drains (bench)             no credit later than a case's stated delay,   a credit 17 cycles after its record (credits_contract run, kept), a
                                                at least the case's stated number of drains   drain minimum of 256 against 59 drains
