@@ -24,6 +24,8 @@ Setup and hold repair                      Setup is repaired to a 45 ps margin, 
 New own checks                             The GDS picture fails on any shape beyond the outline, the area report on a
                                            unit beyond the spare reach, the clock report on a link port register more than
                                            10 um from its pin. Sign-off's frozen check holds outline, pins and pin order.
+Window reset proof                         A bounded check from reset shows the proof's 20 groups holding together,
+                                           none assumed, for the first 15 cycles (``make proof-window-reset-joint``).
 Bench                                      The credits_contract run keeps every credit within the 16-cycle contract,
                                            drains the slice's credits 59 times and checks the RTL's merge table against
                                            the plan's bound of 16 entries.
