@@ -1,7 +1,7 @@
 Mapper slice release 1.1
 ========================
 
-Release 1.1 replaces release 1.0 of ``mapper_slice`` in the chip without a change to its floorplan. The outline (141.12 x 211.68 um), the core, the signal pins with their layers, shapes and places, and the pin order are those of 1.0, and sign-off's frozen check holds them to 1.0's final layout on every run. The RTL is unchanged. The release commit is named in the README, and the release run (run 11) cloned it into an empty folder, rebuilt it with ``make signoff`` on eight threads and passed ``signoff run signoff/mapper_slice.toml --release`` on that layout. Every figure below comes from the release run unless another run is named.
+Release 1.1 replaces release 1.0 of ``mapper_slice`` in the chip without a change to its floorplan. The outline (141.12 x 211.68 um), the core, the signal pins with their layers, shapes and places, and the pin order are those of 1.0, and sign-off's frozen check holds them to 1.0's final layout on every run. The RTL is unchanged. It is commit a367565, tagged ``v1.1``. The release run (run 11) cloned it into an empty folder, rebuilt it with ``make signoff`` on eight threads and passed ``signoff run signoff/mapper_slice.toml --release`` on that layout. Every figure below comes from the release run unless another run is named.
 
 What changed from 1.0
 ---------------------
