@@ -43,7 +43,8 @@ set_design_rules -same_polarity
 set_layout_estimate -figures {leak_price 0.04}
 
 read_rtl -top mapper_slice {*}$sources
-read_sdc -read_dir /opt/signoff [file dirname [info script]]/../constraints/func.sdc
+# the grade's functional constraints, from the Makefile (SDC_FILE)
+read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 synthesize -stages $output_dir/stages
 
