@@ -1,11 +1,32 @@
 # Mapper slice: synthesis, floorplan, placement and their checks
 
 DESIGN := mapper_slice
-BUILD := build/$(DESIGN)
 THREADS ?= 8
 export THREADS
+
+# Speed grade: the 900 MHz grade by default, GRADE=1ghz for the 1 GHz grade.
+# A grade has its own build folder, constraints, settings, views and sign-off
+# configuration; the RTL, testbench, outline and pins are shared.
+GRADE ?=
+ifeq ($(GRADE),)
+GRADE_SUFFIX :=
+GRADE_TITLE :=
+CONSTRAINTS := constraints
+VIEWS_DIR := views
+else ifeq ($(GRADE),1ghz)
+GRADE_SUFFIX := _1ghz
+GRADE_TITLE := , 1 GHz grade
+CONSTRAINTS := constraints/1ghz
+VIEWS_DIR := views/1ghz
+else
+$(error GRADE is empty (900 MHz) or 1ghz, not '$(GRADE)')
+endif
+export GRADE
+BUILD := build/$(DESIGN)$(GRADE_SUFFIX)
+SIGNOFF_CONFIG := signoff/$(DESIGN)$(GRADE_SUFFIX).toml
 export BUILD_DIR := $(BUILD)
-export SDC_FILE := constraints/func.sdc
+export SDC_FILE := $(CONSTRAINTS)/func.sdc
+CHECKS_DIR ?= build/checks$(GRADE_SUFFIX)
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
@@ -14,7 +35,7 @@ SHELL := bash
 include tools/tools.mk
 
 RTL := rtl/mapper_pkg.sv $(filter-out rtl/mapper_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FLOW_COMMON := flow/settings.tcl flow/common.tcl tools/tools.mk
+FLOW_COMMON := flow/settings.tcl $(if $(GRADE),flow/settings_$(GRADE).tcl) flow/common.tcl tools/tools.mk
 
 .PHONY: synth floorplan place flow-place check-floorplan picture equiv FORCE
 

@@ -34,10 +34,14 @@ proc um {value} {
 # and fill aside. A placed layout still lacks the clock tree and the hold
 # buffers, about 1.5 points, so it is held to 52% only.
 set final [string match *6_final* [file tail $def_file]]
-set limits_file signoff/mapper_slice.limits.toml
+# limits_file comes from the settings
 set goal ""
+set goal_min ""
 if {![catch {open $limits_file} file]} {
-  regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} [read $file] -> goal
+  if {[regexp {figure\s*=\s*"die_area_um2"([^\[]*)} [read $file] -> body]} {
+    regexp {\nmax\s*=\s*([0-9.]+)} $body -> goal
+    regexp {\nmin\s*=\s*([0-9.]+)} $body -> goal_min
+  }
   close $file
 }
 set die_width [um [$die dx]]
@@ -45,8 +49,11 @@ set die_height [um [$die dy]]
 set die_area [expr {$die_width * $die_height}]
 if {$goal eq ""} {
   verdict outline 0 "no die_area_um2 goal found in $limits_file"
-} else {
+} elseif {$goal_min eq ""} {
   verdict outline [expr {$die_area <= $goal}] [format "die %.3f x %.3f um, %.1f um2 (goal at most %s)" $die_width $die_height $die_area $goal]
+} else {
+  verdict outline [expr {$die_area >= $goal_min && $die_area <= $goal}] \
+    [format "die %.3f x %.3f um, %.1f um2 (goal %s to %s)" $die_width $die_height $die_area $goal_min $goal]
 }
 verdict aspect [expr {2 * [$die dy] == 3 * [$die dx]}] [format "height %.3f um is 1.5 times the width" $die_height]
 set step [expr {round(2.16 * $dbu)}]

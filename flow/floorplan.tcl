@@ -64,6 +64,11 @@ if {$height < 2 * $ram_height + $middle_band} {
 }
 set width [format %.3f [expr {$height / $aspect_ratio}]]
 set height [format %.3f $height]
+# A grade that must keep another grade's outline names it in die_size.
+if {[llength $die_size] == 2} {
+  puts [format "outline: %.3f x %.3f um from the utilization, kept at the die_size setting" $width $height]
+  lassign $die_size width height
+}
 puts [format "outline: cells %.0f um2, scan %.0f, spares %.0f, macros %.0f, core %.0f um2, %.3f x %.3f um" \
   $cell_area $scan_growth $spare_area $macro_area $core_area $width $height]
 

@@ -150,3 +150,30 @@ set written_sdc [setting SDC_OUT]
 if {$written_sdc ne ""} {
   write_sdc -no_timestamp $written_sdc
 }
+
+# Clock insertion delay at the corner: the rising edge's arrival at every
+# register and RAM clock pin, midway between early and late, on the extracted
+# wires. A chip balances its tree to it.
+set insertion_file [setting INSERTION_FILE]
+if {$insertion_file ne ""} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      fail "no clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals [expr {($early + $late) / 2}]
+  }
+  if {[llength $arrivals] < 1000} {
+    fail "only [llength $arrivals] clock pins timed"
+  }
+  set sum 0.0
+  foreach arrival $arrivals {
+    set sum [expr {$sum + $arrival}]
+  }
+  set channel [open $insertion_file w]
+  puts $channel [format "%s clock insertion delay %.1f ps mean, %.1f to %.1f ps over %d clock pins" \
+    $corner [expr {$sum / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] \
+    [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+  close $channel
+}

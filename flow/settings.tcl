@@ -30,6 +30,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* SDFL*_
 # floorplan
 set site asap7sc7p5t
 set target_utilization 0.54
+# width and height of the die in um; empty to size it from the utilization
+set die_size {}
 # The clock tree, hold buffers and repair added 7.2% to the scan netlist's
 # cell area in the first routed run (8,517 to 9,133 um2).
 set layout_growth 0.07
@@ -80,3 +82,12 @@ set port_register_reach 10.0
 # registers at their pins, against 36 ps in release 1.0.
 set setup_margin 45
 set scan_chains 8
+
+# the limits that the floorplan check reads its outline goal from
+set limits_file signoff/mapper_slice.limits.toml
+
+# A speed grade (make GRADE=NAME) changes some of the settings above in a file
+# of its own, flow/settings_NAME.tcl.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source [file join [file dirname [info script]] settings_$::env(GRADE).tcl]
+}

@@ -69,7 +69,7 @@ if {$step eq "flat"} {
   # the SPEF is read again.
   read_spef $spef_file
   set ::clock_tree_built 1
-  read_sdc constraints/$mode.sdc
+  read_sdc [setting CONSTRAINTS constraints]/$mode.sdc
   set_propagated_clock [all_clocks]
   set_operating_conditions -analysis_type on_chip_variation
   set sta_recovery_removal_checks_enabled 1
@@ -117,7 +117,8 @@ set signoff [dict get $report figures]
 set rows {}
 set failures {}
 set def_file [setting DEF_FILE $build_dir/6_final.def]
-foreach file [list $def_file constraints/func.sdc constraints/shift.sdc] {
+set constraints [setting CONSTRAINTS constraints]
+foreach file [list $def_file $constraints/func.sdc $constraints/shift.sdc] {
   if {![dict exists $report inputs $file]} {
     lappend failures "$file is not among the inputs of $report_file"
   } elseif {![file exists $file]} {

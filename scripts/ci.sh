@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Checks of every landing: model, cases, log2_gap, the window reset proof and
-# its bounded check, bench and mutants, the flow through placement with its
-# floorplan check, equivalence, and the early sign-off.
+# its bounded check, bench and mutants, the 1 GHz grade's lock, design and
+# bench, the flow through placement with its floorplan check, equivalence,
+# and the early sign-off.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -36,6 +37,8 @@ step "proof of the lost window reset" make proof-window-reset
 step "window reset groups together, bounded" make proof-window-reset-joint
 step "sign-off lock, design, bench, coverage, mutants" \
   signoff run signoff/mapper_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
+step "1 GHz grade: sign-off lock, design, bench" \
+  signoff run signoff/mapper_slice_1ghz.toml --only lock,design,bench --out build/signoff_ci_1ghz
 step "flow through placement and floorplan check" make flow-place
 step "equivalence of the placed netlist" make equiv
 step "early sign-off on the placed layout" \

@@ -1,12 +1,19 @@
 #!/usr/bin/env bash
 # Rebuilds the slice from committed files to GDS and the hand-off views, runs
 # the project's own checks and the whole sign-off, and writes the summary
-# that the README quotes.
+# that the README quotes. GRADE=1ghz (make signoff GRADE=1ghz) does the same
+# for the 1 GHz grade, in its own build folder.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/mapper_slice
-own=build/own_checks.txt
+case "${GRADE:-}" in
+  "") suffix= ;;
+  1ghz) suffix=_1ghz ;;
+  *) echo "GRADE is empty (900 MHz) or 1ghz, not '$GRADE'" >&2; exit 2 ;;
+esac
+export GRADE=${GRADE:-}
+build=build/mapper_slice$suffix
+own=build/own_checks$suffix.txt
 mkdir -p build
 : > "$own"
 
@@ -41,8 +48,8 @@ check "scan shift through every chain" make scan-shift NETLIST=$build/6_final.v
 
 # sign-off
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
-signoff run signoff/mapper_slice.toml ${SIGNOFF_ARGS:-} 2>&1 | tee build/signoff.log
+signoff run signoff/mapper_slice$suffix.toml ${SIGNOFF_ARGS:-} 2>&1 | tee build/signoff$suffix.log
 
 # needs the report of the run above
 check "hand-off netlist and SPEF timed flat against sign-off's slack" make check-spef
-python3 scripts/summary.py build/signoff/mapper_slice/report.json "$own" build/summary.rst
+python3 scripts/summary.py build/signoff/mapper_slice$suffix/report.json "$own" build/summary$suffix.rst
