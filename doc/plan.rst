@@ -190,6 +190,37 @@ Power
 
 The grid has rails on M1 and M2, straps on M5 and M6, and vertical straps on M7 that are the block's VDD and VSS pins. M8 and M9 belong to the chip. The grid script leaves out the two rails on the die edge with their via stacks, and ends every strap and supply pin at the die edge, so that no grid metal lies beyond the outline. Each RAM's M4 supply pins join the M5 straps above it. Static IR drop must stay within 3% on each rail, with 2 mW counted for each SRAM.
 
+Speed grade at 1 GHz
+--------------------
+
+A second speed grade runs at 1 GHz (``func`` at 1.000 ns). It is hardened from the same RTL, in the same outline (141.12 x 211.68 um), with the same pins, pin order, grid pins and spare groups, so that a chip built for either clock has the same floorplan and channels. A chip uses one grade in all its sites, since a row runs on one clock and the chip's tree is balanced to one insertion delay. Both grades hand off a macro named ``mapper_slice``; the grade's views lie in ``views/1ghz/`` and name their grade in their headers. ``make GRADE=1ghz`` builds it in ``build/mapper_slice_1ghz/`` with its own constraints (``constraints/1ghz/``) and settings (``flow/settings_1ghz.tcl``), and its sign-off configuration is ``signoff/mapper_slice_1ghz.toml``. The 900 MHz grade builds from the same checkout as before.
+
+==================================  ==========================================================
+Path (SS, 1 GHz)                    Budget
+==================================  ==========================================================
+Register to register                1000 ps less 30 ps uncertainty and the 5% derate
+Event input or output, inside       1000 - 650 - 30 = 320 ps
+Merge input or output, inside       1000 - 650 - 30 = 320 ps
+Reset, straps and scan, inside      1000 - 450 - 30 = 520 ps
+RAM clock to output                 218 ps typical, taken with a 10% derate (estimate)
+Scan shift                          10 ns, as at 900 MHz
+==================================  ==========================================================
+
+Both links cross the channel unregistered, from one slice's output register to the next slice's input register. With 650 ps outside at each end, each slice keeps 320 ps inside, and 1000 - 2 x 320 - 30 = 330 ps remain for the channel's wire and the chip's skew, on the event link and the merge link alike. Every other target of the 900 MHz grade holds unchanged: insertion delay at most 350 ps, skew at most 80 ps, port registers within 30 ps of the mean arrival, utilization 54% or more, SLVT at most 32% of cells, static drop at most 3% a rail (2.22 mW a RAM at 1 GHz), models within 10 ps or 3%, event latency three cycles and one event a cycle.
+
+Starting point. Release 1.1's layout timed at 1.000 ns (run 12) fails 63 endpoints, by 35.3 ps at worst: 60 in the chainer's pair evaluators, fed from the window registers through 20 to 28 cells, and 3 in the hasher, fed from the seed packer through the carry chain of the seed sum (30 cells). No port path fails: release 1.1's port paths fit the 320 ps budgets. Each group misses by under 4% of its path, and the paths are built of LVT cells with a few SLVT, as synthesis and repair at 1111 ps left them.
+
+How each group closes, in this order, judged at placement and global route:
+
+- Both groups first by synthesis at 1.000 ns: synthesis then maps the pair evaluators' adders and compares and the seed sum's carry chain for the shorter period, with faster structures and flavours on their cones alone. The RTL stays as released.
+- SLVT only on the paths that need it. The plan holds SLVT to at most 15% of cells, half the limit of 32%: an SLVT inverter leaks about ten times an LVT one and a hundred times an RVT one (INVx2 at TT: 10,128, 971 and 98 pW), and the grade's power is reported with its leakage share beside the 900 MHz figure. Synthesis keeps its price on SLVT area (4%), which held release 1.1 at 6.7%.
+- Sizing and placement of the critical units by the same repair and placement as at 900 MHz; the chainer sits in the east logic beside the anchor queue and sorter that feed it.
+- Useful skew only if the paths above still miss, within the 80 ps skew target and 30 ps of the mean at the port registers; none is planned.
+- Setup is repaired to a 45 ps margin after the clock tree and at global route, as at 900 MHz, so that the routed layout keeps about 20 ps beyond what repair on estimates sees. Hold is repaired to 10 ps at global route and 12 ps by the routed ECO stage at FF.
+- An ECO on the routed layout mends what is left, as a scripted stage (``5_eco``).
+
+If a group still misses after these, the RTL may change at that path's cause, with the report that shows it as the reason, the locked testbench passing unchanged and the interface keeping its cycle behaviour; the 900 MHz grade is then released again from the same RTL.
+
 Verification
 ------------
 

@@ -17,6 +17,7 @@ Run   Record                          Stage reached      WNS (ps)  TNS      Hold
 9     ``09_grid_spares_ports.rst``    detailed route     +67.6     0        +13.1      0         0            four trials, flow figures
 10    ``10_release_1.1_build.rst``    sign-off           +75.7     0        +12.7      0         0            60,641 cells, 9,360 um2, 55.3%
 11    ``11_release_1.1.rst``          release sign-off   +75.7     0        +12.7      0         0            60,641 cells, 9,360 um2, 55.3%
+12    ``12_1ghz_start.rst``           1.1 at 1 GHz       -35.3     -979.1   n/a        n/a       n/a          release 1.1's layout, 63 failing
 ====  ==============================  =================  ========  =======  =========  ========  ===========  ==============================
 
 The synthesis area is the synthesis report's own figure, which includes the eight RAMs. Placed areas count standard cells alone, and the percentage is sign-off's utilization (cells, taps and RAMs over the core).
