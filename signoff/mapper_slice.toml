@@ -112,7 +112,27 @@ name = "inverter_to_buffer"
 build = "python3 tests/faults/swap_inverter.py build/mapper_slice/3_place.v"
 command = "make -o build/mapper_slice/3_place.v equiv"
 says = "FAIL: build/mapper_slice/3_place.v was not proved equal to the RTL"
-needs = ["build/mapper_slice/3_place.v", "build/mapper_slice/stages"]
+# Past 3 GB of project, sign-off copies a built file of over 1 MB only
+# when it is named here, so each large stage of synthesis is named.
+needs = [
+  "build/mapper_slice/3_place.v",
+  "build/mapper_slice/stages",
+  "build/mapper_slice/stages/ladder.txt",
+  "build/mapper_slice/stages/scanned.v",
+  "build/mapper_slice/stages/picked.v",
+  "build/mapper_slice/stages/clean.v",
+  "build/mapper_slice/stages/sums.v",
+  "build/mapper_slice/stages/swept.v",
+  "build/mapper_slice/stages/merged.v",
+  "build/mapper_slice/stages/tidied.v",
+  "build/mapper_slice/stages/gathered.v",
+  "build/mapper_slice/stages/spread.v",
+  "build/mapper_slice/stages/filled.v",
+  "build/mapper_slice/stages/adders.v",
+  "build/mapper_slice/stages/cells.v",
+  "build/mapper_slice/stages/mapped.v",
+  "build/mapper_slice/stages/sized.v",
+]
 
 [[fault]]
 name = "table_two_entries"

@@ -111,7 +111,27 @@ name = "inverter_to_buffer"
 build = "python3 tests/faults/swap_inverter.py build/mapper_slice_1ghz/3_place.v"
 command = "make GRADE=1ghz -o build/mapper_slice_1ghz/3_place.v equiv"
 says = "FAIL: build/mapper_slice_1ghz/3_place.v was not proved equal to the RTL"
-needs = ["build/mapper_slice_1ghz/3_place.v", "build/mapper_slice_1ghz/stages"]
+# Past 3 GB of project, sign-off copies a built file of over 1 MB only
+# when it is named here, so each large stage of synthesis is named.
+needs = [
+  "build/mapper_slice_1ghz/3_place.v",
+  "build/mapper_slice_1ghz/stages",
+  "build/mapper_slice_1ghz/stages/ladder.txt",
+  "build/mapper_slice_1ghz/stages/scanned.v",
+  "build/mapper_slice_1ghz/stages/picked.v",
+  "build/mapper_slice_1ghz/stages/clean.v",
+  "build/mapper_slice_1ghz/stages/sums.v",
+  "build/mapper_slice_1ghz/stages/swept.v",
+  "build/mapper_slice_1ghz/stages/merged.v",
+  "build/mapper_slice_1ghz/stages/tidied.v",
+  "build/mapper_slice_1ghz/stages/gathered.v",
+  "build/mapper_slice_1ghz/stages/spread.v",
+  "build/mapper_slice_1ghz/stages/filled.v",
+  "build/mapper_slice_1ghz/stages/adders.v",
+  "build/mapper_slice_1ghz/stages/cells.v",
+  "build/mapper_slice_1ghz/stages/mapped.v",
+  "build/mapper_slice_1ghz/stages/sized.v",
+]
 
 [[fault]]
 name = "clock_tree_slow"
@@ -136,9 +156,9 @@ needs = ["build/mapper_slice_1ghz/6_final.def"]
 
 [[fault]]
 name = "utilization_under_target"
-build = "python3 tests/faults/grow_die.py build/mapper_slice_1ghz/6_final.def 3"
+build = "python3 tests/faults/grow_die.py build/mapper_slice_1ghz/6_final.def 4"
 command = "make GRADE=1ghz -o build/mapper_slice_1ghz/6_final.def check-floorplan FLOORPLAN_DEF=build/mapper_slice_1ghz/6_final.def"
-says = "utilization  FAIL  53.66% of the core (final layout"
+says = "utilization  FAIL  53.78% of the core (final layout"
 needs = ["build/mapper_slice_1ghz/6_final.def"]
 
 [[fault]]
