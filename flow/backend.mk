@@ -89,10 +89,10 @@ $(BUILD)/6_final_units.png: $(BUILD)/6_final.def scripts/picture_layout.py
 	DEF_FILE=$< IMAGE_FILE=$@ LEF_FILES="$(GDS_LEFS)" $(PYTHON_EXE) scripts/picture_layout.py > $(BUILD)/6_final_units.log 2>&1 \
 	  || { tail -n 5 $(BUILD)/6_final_units.log; exit 1; }
 
-# copies both pictures into doc/ for committing
+# copies both pictures into doc/ for committing, with the grade's suffix
 doc-pictures: $(BUILD)/6_final_units.png $(BUILD)/6_final.png
-	cp $(BUILD)/6_final_units.png doc/layout.png
-	cp $(BUILD)/6_final.png doc/layout_routed.png
+	cp $(BUILD)/6_final_units.png doc/layout$(GRADE_SUFFIX).png
+	cp $(BUILD)/6_final.png doc/layout_routed$(GRADE_SUFFIX).png
 
 # ECO on the final database: make eco, then make eco-gds
 ECO_INPUTS := $(BUILD)/6_final.odb flow/eco.tcl $(BACKEND_COMMON)
