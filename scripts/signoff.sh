@@ -48,7 +48,9 @@ check "scan shift through every chain" make scan-shift NETLIST=$build/6_final.v
 
 # sign-off
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
-signoff run signoff/mapper_slice$suffix.toml ${SIGNOFF_ARGS:-} 2>&1 | tee build/signoff$suffix.log
+# One whole sign-off at a time: with both grades built side by side, the second
+# waits here for the first to finish, since two take most of the memory.
+flock build/.signoff.lock signoff run signoff/mapper_slice$suffix.toml ${SIGNOFF_ARGS:-} 2>&1 | tee build/signoff$suffix.log
 
 # needs the report of the run above
 check "hand-off netlist and SPEF timed flat against sign-off's slack" make check-spef
