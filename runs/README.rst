@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line for each run that decided something, newest last. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the RAMs and the clock uncertainty; before the clock tree it is taken with ideal clocks and estimated wires. Each run has a short record beside this file. From run 3 on the figures are sign-off's, with extracted parasitics, over both modes and the SS, TT and FF corners, and the DRC count is the markers beyond those of a stock block. ``signoff.csv`` is written by sign-off itself (``signoff run --record``) and holds the figures that its record check compares later runs with.
+One line for each run that decided something, newest last; from run 12 on, runs marked 1 GHz are of the 1 GHz grade, timed against its 1000 ps clock. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the RAMs and the clock uncertainty; before the clock tree it is taken with ideal clocks and estimated wires. Each run has a short record beside this file. From run 3 on the figures are sign-off's, with extracted parasitics, over both modes and the SS, TT and FF corners, and the DRC count is the markers beyond those of a stock block. ``signoff.csv`` is written by sign-off itself (``signoff run --record``) and holds the figures that its record check compares later runs with.
 
 ====  ==============================  =================  ========  =======  =========  ========  ===========  ==============================
 Run   Record                          Stage reached      WNS (ps)  TNS      Hold (ps)  Overflow  DRC count    Area
@@ -18,6 +18,8 @@ Run   Record                          Stage reached      WNS (ps)  TNS      Hold
 10    ``10_release_1.1_build.rst``    sign-off           +75.7     0        +12.7      0         0            60,641 cells, 9,360 um2, 55.3%
 11    ``11_release_1.1.rst``          release sign-off   +75.7     0        +12.7      0         0            60,641 cells, 9,360 um2, 55.3%
 12    ``12_1ghz_start.rst``           1.1 at 1 GHz       -35.3     -979.1   n/a        n/a       n/a          release 1.1's layout, 63 failing
+13    ``13_1ghz_first.rst``           sign-off (1 GHz)   +59.6     0        +12.7      0         0            62,906 cells, 9,562 um2, 56.0%
+14    ``14_1ghz_record.rst``          sign-off (1 GHz)   +59.6     0        +12.7      0         0            62,906 cells, 9,562 um2, 56.0%
 ====  ==============================  =================  ========  =======  =========  ========  ===========  ==============================
 
 The synthesis area is the synthesis report's own figure, which includes the eight RAMs. Placed areas count standard cells alone, and the percentage is sign-off's utilization (cells, taps and RAMs over the core).

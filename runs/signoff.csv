@@ -12,3 +12,16 @@ mapper_slice,setup_slack_ns,0.075691
 mapper_slice,synth_cells,50588
 mapper_slice,timed_endpoints,47748
 mapper_slice,wire_length_um,467361
+mapper_slice_1ghz,bench_events_per_kcycle,1000
+mapper_slice_1ghz,cell_area_um2,9561.64
+mapper_slice_1ghz,core_area_um2,29868.5
+mapper_slice_1ghz,die_area_um2,29872.3
+mapper_slice_1ghz,excepted_endpoints,0
+mapper_slice_1ghz,exceptions,2
+mapper_slice_1ghz,hold_slack_ns,0.01265
+mapper_slice_1ghz,period_ns,1
+mapper_slice_1ghz,power_mw,51.3935
+mapper_slice_1ghz,setup_slack_ns,0.05961
+mapper_slice_1ghz,synth_cells,52915
+mapper_slice_1ghz,timed_endpoints,47748
+mapper_slice_1ghz,wire_length_um,467519
