@@ -1,7 +1,7 @@
 The project's own checks
 ========================
 
-Sign-off judges function, logic, timing, layout and the decks. The checks below cover what it does not measure, and each was run once on a deliberately bad input, in a scratch copy, to see it fail. Twenty bad inputs are kept in ``tests/faults/`` (marked in the table). Sign-off's ``faults`` check plants nineteen of them on every whole run and requires the check to pass without the fault and fail with it. The SPEF fault needs a finished sign-off report, so it was planted by hand. The others were run by hand once and are not kept.
+Sign-off judges function, logic, timing, layout and the decks. The checks below cover what it does not measure, and each was run once on a deliberately bad input, in a scratch copy, to see it fail. Twenty bad inputs are kept in ``tests/faults/`` (marked in the table). Sign-off's ``faults`` check plants nineteen of them on every whole run of the 900 MHz grade and requires the check to pass without the fault and fail with it. The 1 GHz grade's configuration plants the thirteen that damage a built file again on the grade's own layout (those that patch the RTL or the bench are the same for both grades and stand in the 900 MHz configuration); its utilization fault grows the die by four steps (53.78%), since three steps leave the grade, with 200 um2 more cells, at 54.32%. The SPEF fault needs a finished sign-off report, so it was planted by hand. The others were run by hand once and are not kept.
 
 =============================================  ============================================  ====================================================================
 Check                                          Holds                                         Seen to fail on

@@ -144,3 +144,37 @@ A review of what had landed at run 6 listed seven findings. Each names the test 
      - medium
      - ``make check-spef`` times the hand-off netlist and SPEF flat in both modes at SS, TT and FF and compares the worst setup and hold slack with sign-off's report. On run 7 all 12 figures agreed within 0.001 ps. A SPEF with 20 fF more on the worst setup endpoint's net fails it by 80 ps.
      - ``make check-spef`` after every ``make signoff``; the SPEF fault (planted by hand, since it needs a finished sign-off report)
+
+Review of the 1 GHz speed grade plan
+------------------------------------
+
+The plan's section on the 1 GHz grade and the grade's limits were reviewed against the requirements for faults across the design in operation, at mode changes and against the budgets, with the figures of release 1.1. Four findings were fixed in the plan and the limits; one was kept as it was, with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ``ev_out`` of one slice feeds ``ev_in`` of the next with no register between. With 450 ps outside at 1 GHz each slice may use 520 ps inside, and two slices at their limits need 520 + 520 + 30 = 1070 ps plus the wire against 1000 ps (at 900 MHz, 581 + 581 + 30 > 1111 as well). Each slice signs off while the row fails.
+     - medium
+     - The grade's event port keeps 65% of the period outside, as the merge link does, leaving 320 ps inside at each end and 330 ps for the wire and the chip's skew on both links (Mapper slice design plan, Speed grade at 1 GHz; Mapper slice integration notes, Speed grade at 1 GHz).
+     - Sign-off's port budgets on the grade (``constraints/1ghz/func.sdc`` against the grade's limits), in the grade's release run
+   * - The plan let a chip place either grade in any site, while the chip's tree is balanced to one insertion delay: a 1 GHz slice beside a 900 MHz one stands tens of ps apart at FF, and the unregistered links keep only 0 ps of minimum delay and 8 ps of hold uncertainty at each end. Both grades also hand off a macro named ``mapper_slice``.
+     - high
+     - A chip uses one grade in all its sites and balances its tree to that grade's insertion delay, which the grade's Liberty gives at SS, TT and FF in its header and the integration notes give too. Both grades keep the macro name, so a chip changes grade by its view set; the grade's views lie in ``views/1ghz/`` and name the grade in their headers.
+     - The grade's clock report and models (``make GRADE=1ghz clock-report handoff``); Mapper slice integration notes, Speed grade at 1 GHz
+   * - A die area goal of at most 30,148 um2 passes a die of 142.2 x 211.68 um, which moves every east pin by 1.08 um and breaks the straight connection across the channel.
+     - medium
+     - The grade's limits hold the die area between 29,872 and 29,873 um2, and its configuration keeps sign-off's frozen check (pins, pin order, outline) against release 1.0's start. The floorplan keeps the outline by the grade's ``die_size`` setting, whatever area synthesis gives.
+     - Sign-off's goals and frozen checks in the grade's release run; the floorplan check reads the goal's both bounds
+   * - An RTL change for the grade, serving both grades, rebuilds a new 900 MHz netlist and layout from the same checkout, while the README still calls it release 1.1.
+     - medium-high
+     - Such a change makes a new 900 MHz release too: signed off again, checked by the frozen check against release 1.1's final layout, record and views renewed, and a release note of what the chip updates. Without one, the 900 MHz final DEF stays byte-equal to release 1.1's.
+     - The 900 MHz sign-off and record in the release run of 1.2, and the final DEF's sha256 against release 1.1's
+   * - A locked pending list of ``*`` lets any failing item stand as open, so a bench failure after an RTL change could land as SIGNOFF OPEN.
+     - medium
+     - Kept as it is: the locked list must allow a target that three well-founded attempts have missed to stand open with its best figure. The release bar (``--release``, nothing open) and the locked testbench passing unchanged still hold, and no row stands in the pending list of either grade.
+     - ``signoff run --release`` on both grades in the release run of 1.2

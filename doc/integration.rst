@@ -176,6 +176,38 @@ SRAMs
 
 The eight SRAMs are the kit's example macros (``fakeram_256x128`` for the position RAMs and ``fakeram7_256x32`` for the bucket RAMs). They have a typical Liberty view only, a LEF abstract and no layout. Every figure that passes through them is therefore an estimate: their clock-to-output (218 ps typical) and setup are taken with a 10% derate each way at SS and FF, their power is only what the view states, and the IR drop counts 2 mW for each. In the GDS they are black boxes, and the DRC and the layout-against-netlist check take them as their LEF pins. The chip must replace them with real memories of the same pins and size, and time the RAM paths again with the real views.
 
+Speed grade at 1 GHz
+--------------------
+
+The slice comes in two speed grades, 900 MHz (release 1.1) and 1 GHz, hardened from the same RTL. A chip uses one grade in all its sites: a row runs on one clock, and the chip's tree is balanced to one insertion delay, which differs between the grades. Both grades hand off a macro named ``mapper_slice`` with the same ports, so a chip changes grade by its view set, with no change to its netlist. The grade's views lie in ``views/1ghz/`` (built into ``build/mapper_slice_1ghz/handoff/`` by ``make handoff GRADE=1ghz``), and the first line of each names the grade; the netlist, SPEF and GDS of the grade are rebuilt by ``make gds handoff GRADE=1ghz`` and not committed, as for the 900 MHz grade.
+
+What stays the same: the outline (141.12 x 211.68 um), every signal pin with its layer and position, the pin order, the M7 supply pins, the RAM placement, the 36 spare groups and their cells, and the link port registers at their pins. The grade's abstract and pin order equal the 900 MHz ones but for their first line, and sign-off's frozen check holds both grades to release 1.0's pins, pin order and outline with 0 changes.
+
+What differs:
+
+==================================  =========================  =========================
+Item                                900 MHz                    1 GHz
+==================================  =========================  =========================
+Views                               ``views/``                 ``views/1ghz/``
+Functional clock                    1.111 ns                   1.000 ns
+``ev_*`` outside, in and out        500 ps                     650 ps
+``mg_*`` outside, in and out        722 ps                     650 ps
+Other pins outside (functional)     500 ps                     450 ps
+Inside the slice, each link end     581 (event), 359 (merge)   320 ps on both links
+Left for the channel and skew       see Port budgets           330 ps on both links
+Clock insertion, mean (SS)          277.7 ps                   283.8 ps
+Clock insertion, mean (TT, FF)      205.6, 164.6 ps            208.5, 165.6 ps
+Power on the workload (TT)          45.9 mW                    51.4 mW
+Leakage (TT)                        1.10 mW (2.4%)             1.13 mW (2.2%)
+SLVT share                          6.7%                       10.4%
+==================================  =========================  =========================
+
+The insertion figures are sign-off's mean arrival at the registers (run 11 and run 13). The grade's models give the insertion from the ``clk`` pin, without the port's driving cell, at their own corner in their first line: at SS 275.9 ps mean over all 11,532 clock pins (264.5 to 291.2), at TT 203.6 ps, at FF 162.2 ps (153.7 to 175.2). A chip that moves from one grade to the other balances its tree again to the new figures.
+
+Both links cross the channel unregistered. At 1 GHz both the event and the merge port keep 650 ps outside, so each slice keeps 320 ps inside at each end, and the chip gets 1000 - 2 x 320 - 30 = 330 ps for the wire between two slices and its own skew between them, on the event link and the merge link alike. The grade's port paths take at most 202.3 ps inside (``ev_in_tag[0]``; ``mg_out_credit`` 201.3 ps, clock report of run 13), and sign-off's port budgets hold every one of them to 320 ps. At 900 MHz the event port's 500 ps each way leaves 581 ps inside at each end, which does not add up across the channel (581 + 581 + 30 > 1111); the 900 MHz slice's own event paths take under 200 ps, but only the 500 ps budget was signed off for it.
+
+The grade draws more power: the clock is 11% faster and SLVT takes 10.4% of cells against 6.7%. For static drop each SRAM counts 2.22 mW at 1 GHz against 2 mW, and the grade's drop is 0.70% (4.9 mV) against 0.62%.
+
 Rebuilding
 ----------
 
