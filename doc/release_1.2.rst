@@ -1,7 +1,7 @@
 Mapper slice release 1.2
 ========================
 
-Release 1.2 adds a second speed grade of ``mapper_slice`` at 1 GHz, hardened from the same RTL as release 1.1 in the same outline, with the same pins, pin order, supply pins and spare groups. The 900 MHz grade is unchanged: no RTL changed, its final DEF is byte-equal to release 1.1's, and its views are release 1.1's. The release commit is tagged ``v1.2``. Its release run (run 15) clones it into an empty folder, rebuilds both grades with ``make signoff`` and passes ``signoff run --release`` on each. Figures below come from the runs named.
+Release 1.2 adds a second speed grade of ``mapper_slice`` at 1 GHz, hardened from the same RTL as release 1.1 in the same outline, with the same pins, pin order, supply pins and spare groups. The 900 MHz grade is unchanged: no RTL changed, its final DEF is byte-equal to release 1.1's, and its views are release 1.1's. The release commit is 5896071, tagged ``v1.2``. Its release run (run 15) cloned it into an empty folder, rebuilt both grades with ``make signoff SIGNOFF_ARGS=--release`` and passed ``signoff run --release`` on each, with nothing open; every figure below equals run 15's. Figures below name the run that first measured them.
 
 What was added
 --------------

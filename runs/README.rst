@@ -20,6 +20,8 @@ Run   Record                          Stage reached      WNS (ps)  TNS      Hold
 12    ``12_1ghz_start.rst``           1.1 at 1 GHz       -35.3     -979.1   n/a        n/a       n/a          release 1.1's layout, 63 failing
 13    ``13_1ghz_first.rst``           sign-off (1 GHz)   +59.6     0        +12.7      0         0            62,906 cells, 9,562 um2, 56.0%
 14    ``14_1ghz_record.rst``          sign-off (1 GHz)   +59.6     0        +12.7      0         0            62,906 cells, 9,562 um2, 56.0%
+15    ``15_release_1.2.rst``          release, both      +75.7     0        +12.7      0         0            900 MHz: as run 11
+                                      grades             +59.6     0        +12.7      0         0            1 GHz: as run 14
 ====  ==============================  =================  ========  =======  =========  ========  ===========  ==============================
 
 The synthesis area is the synthesis report's own figure, which includes the eight RAMs. Placed areas count standard cells alone, and the percentage is sign-off's utilization (cells, taps and RAMs over the core).
