@@ -13,14 +13,15 @@ failures=()
 step() {
   local name=$1
   shift
+  local start=$SECONDS
   echo "=== $name"
   if "$@"; then
     passed=$((passed + 1))
-    echo "=== $name: pass"
+    echo "=== $name: pass ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "=== $name: FAIL"
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
   fi
 }
 
