@@ -8,7 +8,8 @@
 
 PROOF_DIR ?= build/mutants
 PROOF_TIMEOUT ?= 600
-PROOF_THREADS ?= 4
+# sby tasks side by side; the bounded check has 20 tasks of one core each
+PROOF_THREADS ?= 10
 PROOF_RTL := rtl/mapper_pkg.sv rtl/chainer.sv rtl/pair_evaluator.sv rtl/clock_gate.sv rtl/log2_gap.sv rtl/score_select.sv
 # the window depth the design instantiates the chainer with
 PROOF_WINDOW_DEPTH = $(shell sed -n 's/^ *parameter int WINDOW_DEPTH = \([0-9]*\)$$/\1/p' rtl/mapper_slice.sv)
