@@ -126,4 +126,4 @@ Leakage                        1.10 mW (2.4%)     1.13 mW (2.2%)
 Wire length                    467,361 um         467,519 um
 =============================  =================  =================
 
-Every figure equals the README's. Four more DRC draws of the 1 GHz layout (``signoff run signoff/mapper_slice_1ghz.toml --only drc --seed N``, seeds 2 to 5, in the project's checkout on the same layout) all passed (433 to 903 s each). CI (``.ci/run`` in a fresh clone of the release commit, empty HOME) passed 11 of 11 in 18.6 minutes while both release builds ran beside it.
+Every figure equals the README's. Four more DRC draws of the 1 GHz layout (``signoff run signoff/mapper_slice_1ghz.toml --only drc --seed N``, seeds 2 to 5, in the project's checkout on the same layout) all passed (433 to 903 s each). CI (``.ci/run`` in a fresh clone of the release commit, empty HOME) passed 11 of 11 in 18.6 minutes while both release builds ran beside it, and in 14.9 minutes alone after them. The bounded check of the window reset groups took 276 s of that on four sby tasks at a time (about 110 s in the previous landing's CI); with ten at a time (a later commit, which changes no check) it took 128 s, and CI passed 11 of 11 in 13.0 minutes, the early sign-off (278 s) and sign-off's mutants (181 s) being the longest steps.
