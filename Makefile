@@ -95,6 +95,7 @@ FORCE:
 include tools/equiv.mk
 -include flow/backend.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 -include tb/bench.mk
 -include tools/sim.mk
 -include tools/checks.mk

@@ -1,0 +1,113 @@
+# Routing of a metal-only change: only the changed nets are routed, on the
+# layers that a change may use. This runs in a scratch copy of the layout.
+# Every other net is made special with its shapes as special wires, because
+# the router otherwise also reroutes neighbours and clock nets (their FIXED
+# wire type and do-not-touch are not honoured). The changed nets' new wiring
+# is then spliced into the changed DEF by scripts/eco_splice.py.
+
+source flow/settings.tcl
+source flow/common.tcl
+source flow/eco_settings.tcl
+set_thread_count $threads
+
+proc setting {name {default ""}} {
+  expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+
+set out_dir [setting ECO_OUT]
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $ram_lefs] {
+  read_lef $lef
+}
+read_def $out_dir/7_change.def
+set block [ord::get_db_block]
+
+set channel [open $out_dir/changed_nets.txt]
+set changed [split [string trim [read $channel]] \n]
+close $channel
+
+# held nets as special wiring
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+set held 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getName] in $changed} {
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    continue
+  }
+  if {$wire eq "NULL"} continue
+  set special [odb::dbSWire_create $net ROUTED]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    set box [$shape getBox]
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set via_box [$via getBBox]
+      odb::dbSBox_create $special $via [expr {[$box xMin] - [$via_box xMin]}] [expr {[$box yMin] - [$via_box yMin]}] NONE
+    } else {
+      odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  $net setWireType FIXED
+  incr held
+}
+puts "eco route: $held nets held, [llength $changed] nets to route"
+
+# changed nets on the change's layers
+set_routing_layers -signal $eco_min_layer-$eco_max_layer
+set congestion $out_dir/route_congestion.rpt
+file delete -force $congestion
+if {[catch {global_route -congestion_report_file $congestion -allow_congestion} message]} {
+  fail "global route: $message"
+}
+if {[file exists $congestion] && [file size $congestion] > 0} {
+  fail "global route overflows ($congestion)"
+}
+set drc_report $out_dir/route_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter 64 \
+  -bottom_routing_layer $eco_min_layer -top_routing_layer $eco_max_layer -verbose 1
+if {[file size $drc_report] > 0} {
+  fail "detailed route leaves DRC errors ($drc_report)"
+}
+
+# every changed net with two or more pins is routed, within the layers
+set allowed {}
+set inside 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getName] eq $eco_min_layer} {
+    set inside 1
+  }
+  if {$inside} {
+    lappend allowed [$layer getName]
+  }
+  if {[$layer getName] eq $eco_max_layer} {
+    break
+  }
+}
+foreach name $changed {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  set wire [$net getWire]
+  if {$pins < 2} continue
+  if {$wire eq "NULL"} {
+    fail "changed net $name was not routed"
+  }
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} continue
+    set layer [[$shape getTechLayer] getName]
+    if {$layer ni $allowed} {
+      fail "changed net $name has a wire on $layer"
+    }
+  }
+}
+write_def $out_dir/7_routed_scratch.def
