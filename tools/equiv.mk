@@ -9,7 +9,8 @@ EQUIV_RTL ?= $(RTL)
 EQUIV_STAGES ?= $(BUILD)/stages
 
 # equiv-given: the netlist and RTL as given, for a metal-only change's netlist
-# against its changed RTL, with that RTL's synthesis stages as hints
+# against its changed RTL, with that RTL's synthesis stages as hints and its
+# spare flops renamed after the registers that they stand for (EQUIV_RENAME)
 .PHONY: equiv-given
 equiv: $(EQUIV_NETLIST)
 	$(MAKE) --no-print-directory equiv-given
@@ -19,7 +20,7 @@ equiv-given:
 	mkdir -p $(EQUIV_RUN)/in
 	$(SYNTH_REF) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_RUN)/in/ref.findings -o $(EQUIV_RUN)/in/ref.v $(EQUIV_RTL)
-	python3 tools/equiv_netlist.py $(EQUIV_NETLIST) $(EQUIV_RUN)/in/net.v scan_out
+	python3 tools/equiv_netlist.py $(EQUIV_NETLIST) $(EQUIV_RUN)/in/net.v scan_out $(if $(EQUIV_RENAME),--rename $(EQUIV_RENAME))
 	cp -r $(EQUIV_STAGES) $(EQUIV_RUN)/in/stages
 	sed -e 's#@NLDM@#$(NLDM)#' -e 's#@THREADS@#$(THREADS)#' $(EQUIV_JOB) > $(EQUIV_RUN)/job.yaml
 	@cd $$(readlink -f $(EQUIV_RUN)) && $(EQUIV) job.yaml 2>&1 | tee run.log \

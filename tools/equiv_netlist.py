@@ -2,15 +2,34 @@
 """Copies a flat netlist with some output ports taken off, for the equivalence check.
 
 The ports become plain wires, so whatever drives them stays in the copy.
-Usage: equiv_netlist.py NETLIST COPY PORT...
+Usage: equiv_netlist.py NETLIST COPY PORT... [--rename FILE]
+
+--rename takes lines 'INSTANCE NEW_NAME': a spare flop that a metal-only
+change uses gets the name of the register that it stands for, which the
+checker's search then pairs by name. Nothing is believed from a name.
 """
 import re
 import sys
 
 
+def rename(text, pairs):
+    for old, new in pairs:
+        text, count = re.subn(rf"(?<=\s){re.escape(old)}(?=\s*\()", lambda _: f"\\{new} ", text)
+        if count != 1:
+            sys.exit(f"instance {old} appears {count} times, not once")
+    return text
+
+
 def main():
-    source, copy, ports = sys.argv[1], sys.argv[2], set(sys.argv[3:])
-    text = open(source).read()
+    arguments = sys.argv[1:]
+    pairs = []
+    if "--rename" in arguments:
+        position = arguments.index("--rename")
+        with open(arguments[position + 1]) as handle:
+            pairs = [line.split() for line in handle if line.strip() and not line.startswith("#")]
+        del arguments[position : position + 2]
+    source, copy, ports = arguments[0], arguments[1], set(arguments[2:])
+    text = rename(open(source).read(), pairs)
     header = re.search(r"module\s+\w+\s*\((.*?)\);", text, re.S)
     names = [name.strip() for name in header.group(1).split(",")]
     missing = ports - set(names)
