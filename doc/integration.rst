@@ -69,7 +69,7 @@ Spare cells
 
 The slice holds 432 spare cells for a metal-only ECO, in 36 groups of 12: a tie-low cell, two INVx2, two BUFx2, two NAND2x1, two NOR2x1, an AO22x1 and two SDFHx1 scan flops, all in the regular Vt. Eighteen groups lie on a 3 by 6 grid over the east logic, six on a 3 by 2 grid over the middle band, and six on a 2 by 3 grid over each channel between the position RAMs north and south of the band (see the layout picture). The kit has no mux cell, so an AO22 with an inverter serves as one. Every register lies within 30 um (along x plus y) of the centre of a group, and ``make area-report`` gives the furthest for each unit. On run 10 it was 27.0 um (``u_merge_unit``), and 26.0 um for the configuration decoder, whose nearest group in release 1.0 had been 78.9 um away.
 
-Each cell is named ``spare_gNN_KIND_INDEX`` and every input of group NN is tied to the net ``spare_gNN_low``, so an ECO script finds the cells with ``get_cells spare_g*`` and the nearest group from their locations. An ECO disconnects the inputs it needs from the tie net and connects them to the nets it changes. The cells are placed fixed and marked do-not-touch, so no repair step has moved them. The spare flops hang on the clock tree (11,524 registers in all, 72 of them spare), their D, SI and SE inputs are tied low, and they are not on any scan chain, so a flop that an ECO uses must be added to a chain by hand if it is to be tested.
+Each cell is named ``spare_gNN_KIND_INDEX`` and every input of group NN is tied to the net ``spare_gNN_low``, so an ECO script finds the cells with ``get_cells spare_g*`` and the nearest group from their locations. An ECO disconnects the inputs it needs from the tie net and connects them to the nets it changes. The cells are placed fixed and marked do-not-touch, so no repair step has moved them. The spare flops hang on the clock tree (11,524 registers in all, 72 of them spare), their D, SI and SE inputs are tied low, and they are not on any scan chain, so a flop that a change uses is added to a chain by the change script (Metal-only changes below).
 
 Pins
 ----
@@ -207,6 +207,27 @@ The insertion figures are sign-off's mean arrival at the registers (run 11 and r
 Both links cross the channel unregistered. At 1 GHz both the event and the merge port keep 650 ps outside, so each slice keeps 320 ps inside at each end, and the chip gets 1000 - 2 x 320 - 30 = 330 ps for the wire between two slices and its own skew between them, on the event link and the merge link alike. The grade's port paths take at most 202.3 ps inside (``ev_in_tag[0]``; ``mg_out_credit`` 201.3 ps, clock report of run 13), and sign-off's port budgets hold every one of them to 320 ps. At 900 MHz the event port's 500 ps each way leaves 581 ps inside at each end, which does not add up across the channel (581 + 581 + 30 > 1111); the 900 MHz slice's own event paths take under 200 ps, but only the 500 ps budget was signed off for it.
 
 The grade draws more power: the clock is 11% faster and SLVT takes 10.4% of cells against 6.7%. For static drop each SRAM counts 2.22 mW at 1 GHz against 2 mW, and the grade's drop is 0.70% (4.9 mV) against 0.62%.
+
+Metal-only changes
+------------------
+
+A functional fix after the base layers are made is built from the spare cells with new metal and via masks only. The block owner makes it with ``make eco-metal ECO=NAME`` (``GRADE=1ghz`` for the 1 GHz grade) from a folder ``eco/NAME/`` that holds the RTL patch, the model and case patch, the gate-level change script and its sign-off configuration, and ``make eco-signoff ECO=NAME`` signs it off. The Mapper slice design plan (Metal-only changes) gives the flow step by step. The flow starts only from the grade's released final layout, checked by its sha256, and fails if any cell is added, removed, moved or resized, or if any net outside the change differs.
+
+What the chip receives from a change:
+
+- new masks for M1 to M5 and V1 to V4 at most for the new wires (M1 only for the pads of vias onto pins), plus the layers of the old wires of each net that the change reconnects. The change's record names them.
+- a new GDS, netlist and Liberty. The abstract and pin order stay equal to the release's, so the chip's floorplan and routing are untouched.
+- the change's sign-off report and record, and the spares it used, which enter the grade's ledger (``eco/ledger.txt`` or ``eco/ledger_1ghz.txt``) when the change is released.
+
+Limits of what a change can do:
+
+- Kinds and counts: each of the 36 groups holds one tie-low cell, two INVx2, two BUFx2, two NAND2x1, two NOR2x1, one AO22x1 and two SDFHx1, so the slice has 72 spare flops and 36 AO22 in all, fewer the spares that released changes took.
+- Reach: a spare must lie within 30 um (x plus y) of every pin that it connects. Groups stand 19 to 35 um apart, so a gate usually has one or two spares of its kind within reach.
+- No new pin, and no change to the outline, the pin order or the supply grid.
+- A spare flop has no reset and only a QN output, so a register with a reset takes a NOR2 as well, and a load enable takes an AO22. It joins a shortest scan chain, so the chains stay within one flop of each other.
+- Slack: a change in a unit may spend the unit's setup slack at SS less 10 ps, and every path that it reroutes must keep 10 ps of hold at FF. The plan's slack table gives the figures by unit at each grade. At 1 GHz the merge unit (60 ps) and the chainer (72 ps) have the least.
+
+Release 1.3 took two trial changes through the flow on the 900 MHz layout (runs 16 and 17). They are not for the chip: the released views of both grades are release 1.2's, and no spare is in either ledger.
 
 Rebuilding
 ----------

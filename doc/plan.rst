@@ -221,6 +221,92 @@ How each group closes, in this order, judged at placement and global route:
 
 If a group still misses after these, the RTL may change at that path's cause, with the report that shows it as the reason, the locked testbench passing unchanged and the interface keeping its cycle behaviour; the 900 MHz grade is then released again from the same RTL.
 
+Metal-only changes
+------------------
+
+A functional fix found after the base layers are made is built from the spare cells by changing metal and via masks only. Such a change may reconnect pins, use spare cells where they stand, and add, remove or reroute wires and vias. It never adds, moves, resizes or removes a cell (fill and taps included), and it keeps the pins, the pin order and the outline. Release 1.3 adds the flow that does this and two trial changes on the 900 MHz layout that show it working. The released design does not change, and the trial changes are not for the chip.
+
+=====================================  ==================================================================
+Item                                   Where
+=====================================  ==================================================================
+The flow                               ``make eco-metal ECO=NAME`` (``GRADE=1ghz`` for the 1 GHz grade), then ``make eco-signoff ECO=NAME``
+A change                               ``eco/NAME/``: ``rtl.patch``, ``model.patch`` (model and case generator), ``change.tcl`` (the gate-level change), ``mapper_slice-eco-NAME.toml`` (its sign-off configuration) and ``README.rst`` (what it changes)
+Its folder                             ``build/mapper_slice_eco_NAME/`` (``build/mapper_slice_1ghz_eco_NAME/``), a copy of the project with the patches applied, and the layout steps in its ``build/``
+The start                              the grade's ``6_final.def`` as ``make`` builds it, which must match the sha256 in ``eco/start.sha256`` (``eco/start_1ghz.sha256``), release 1.2's
+Spare ledger                           ``eco/ledger.txt`` and ``eco/ledger_1ghz.txt``
+Layer settings                         ``flow/eco_settings.tcl``
+=====================================  ==================================================================
+
+Layers and masks
+~~~~~~~~~~~~~~~~
+
+We measured the released 900 MHz layout before naming the layers (the 1 GHz layout is within a point of it). Every spare pin lies on M1, and the router reaches it through V1 from M2. The 36 tie nets carry 186 um of wire, 65% on M2, 4% on M3 and 31% on M4 (an M4 hop over the group's two flops), joined by vias from V1 to V3, so untying a spare input changes M2 to M4. The signal wiring of the whole layout lies 15% on M2, 26% on M3, 20% on M4, 19% on M5, 12% on M6 and 9% on M7, and none of it on M1.
+
+A change therefore routes its new wires on M2 to M5 (``eco_min_layer`` and ``eco_max_layer``), through V1 to V4. The router draws no wire on M1, which holds the cells' pins and rails, but every VIA12 that lands on a pin has its pad on M1, so a change that reconnects a pin also re-spins M1. M6 and M7 hold the power straps and the event stream's wires over the RAMs and get no new wire. The router redraws a changed net whole, so the masks that a change re-spins are the layers of its new wires and those of the old wires of every net that it reconnects. The flow prints them (``masks changed`` in ``8_compare.txt``), and the change's sign-off configuration keeps every other layer frozen. A reconnected net that ran on M6 or M7 costs those masks too. The strand_sense trial re-spins M1 to M4 and V1 to V3. The enable_stage trial re-spins M1 to M7 and V1 to V6, because the enable bit's net ran 16 um on M6 to the scan path's hold buffer.
+
+Reach, kinds and ledger
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each group holds a TIELOx1, two INVx2, two BUFx2, two NAND2x1, two NOR2x1, one AO22x1 and two SDFHx1, all RVT, so the slice has 72 spare flops and 36 AO22. A change takes, for each new gate, the nearest free spare of its kind whose centre lies within 30 um (x plus y) of every pin that the gate connects. A tap on the reset or scan enable tree uses the net of that tree nearest to the spare. When no spare of a kind is within reach, the change stops and names the kind, the place and the nearest free spare. Groups stand 19 to 35 um apart, so a change finds one or two spares of each kind within reach, and seldom two AO22.
+
+The ledger of a grade lists, in release order, the spares that its released changes use. A change reads only that list, so spares of changes released before it are taken and its own are free when it is built again. Trial and planted changes never enter a ledger, so both ledgers are empty at release 1.3. Both grades place spares with the same names, so each grade has its own ledger.
+
+The flow
+~~~~~~~~
+
+1. The start layout is checked against release 1.2's sha256 and copied into the change's folder. A rebuild with another thread count or tool version would place and route differently, and its masks would fit no base layers that were made, so a mismatch stops the flow.
+2. The change's RTL and model patches are applied to a copy of the project, and the cases are regenerated from the changed model. The testbench files stay as they are. The changed RTL is synthesized as the reference for the equivalence checks.
+3. The gate-level change (``flow/eco_change.tcl`` running ``eco/NAME/change.tcl``) finds registers by the names that synthesis keeps and every other net and pin by query from them. Inputs that a change uses are taken off the group's tie net, and the others stay tied. Do-not-touch is lifted only on the spares and tie nets that the change uses and is set again after. The step fails when any cell was added, removed, moved, resized or re-placed.
+4. Routing (``flow/eco_route.tcl``) runs in a scratch copy. Every net outside the change is made special, with its shapes as special wires, because the router otherwise also reroutes neighbouring and clock nets and honours neither a FIXED wire type nor do-not-touch. The changed nets lose their wires and are routed on M2 to M5. The step runs no repair, placement or fill command, and fails on overflow, a DRC error, an unrouted changed net or a wire outside the layers. ``scripts/eco_def.py`` splices the changed nets' wiring into the changed DEF and compares the result with the start: every component, pin, supply wire and blockage and every other net must be unchanged. Cells added, removed, moved and resized must all be zero.
+5. The netlist, the GDS and the abstract of the changed layout. The abstract and pin order must equal release 1.2's (sign-off's rebuilt check).
+6. Extraction and timing at SS, TT and FF, in both modes, on the start and the changed layout, with the worst setup and hold through each changed net (``timing.txt``).
+7. The equivalence check of the changed routed netlist against the changed RTL, the scan shift simulation on the changed netlist, and the whole sign-off on the change's configuration in its folder, recorded with ``--record``.
+
+Timing is repaired by metal only. A hold path that a change makes too short takes a spare buffer, or two spare inverters, as a delay, and a setup path that its wire makes too long moves to another layer or takes a spare buffer. A change that cannot close that way stays open. The released layout keeps 12.7 ps of hold at FF, so the flow reports the hold of every path through a changed net.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop has only a QN output and no reset. A register with a synchronous reset therefore stores the data ANDed with ``reset_n``, which a spare NOR2 forms from the inverted data and the inverted reset, and its QN then gives the loads the polarity that the register's own QN gave them. A load enable takes the group's AO22 as a multiplexer. The flop's SE is joined to the nearest net of the ``scan_en`` tree that carries it uninverted. The flop then goes in front of the nearest flop of a shortest chain, so that the chains stay within one flop of each other: release 1.2's chains 0 to 3 hold 1,432 flops and chains 4 to 7 hold 1,431. Chains 4 to 7 lie in the east half, so a spare flop used in the west gets a long scan wire (51 um in the enable_stage trial). Moving an end flop between neighbouring chains does not help there, since chains 0 to 3 are all the longer ones and the ends of chain 3 lie about 55 um from those of chain 4.
+
+Slack a change may spend
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives each unit's worst setup slack at SS and worst hold slack at FF on the released layouts, over the unit's register endpoints, timed with the functional constraints on the extracted wires one corner at a time (they agree with sign-off within 1 ps). A change in a unit may spend its setup slack less 10 ps, which covers the flow's timing against sign-off's and the load that new wires add to neighbouring paths. Every path that it reroutes must keep 10 ps of hold at FF, the hold margin of the routed flow.
+
+=======================  ==============  =============  ==============  =============
+Unit                     900 MHz setup   900 MHz hold   1 GHz setup     1 GHz hold
+=======================  ==============  =============  ==============  =============
+Event path               282.6           14.2           69.9            13.1
+Configuration decoder    184.1           14.7           149.2           14.8
+Seed packer              112.2           13.9           96.6            15.1
+Hasher                   75.0            16.5           76.7            14.7
+Index banks              276.4           16.7           289.0           16.4
+Anchor queue             225.0           14.1           176.9           14.4
+Diagonal sorter          139.5           15.4           103.8           14.8
+Chainer                  76.4            12.7           72.4            12.7
+Merge unit               83.7            15.1           60.1            14.8
+Paths to outputs         138.4           29.7           128.9           27.0
+=======================  ==============  =============  ==============  =============
+
+Slacks in ps. At 1 GHz the merge unit and chainer keep 60 and 72 ps, which one RVT spare and 60 um of wire (about 10 fF and 40 ps at SS) can use up, so a change there at 1 GHz should stay within the unit's own cone.
+
+Trial changes
+~~~~~~~~~~~~~
+
+Two trial changes show the flow on the 900 MHz layout. Each is one that a late fix plausibly needs, where the slack allows a spare cell and its wire. Neither is for the chip, and neither enters a ledger.
+
+============  =====================================================================  =============================================
+Change        What it does                                                           Spares
+============  =====================================================================  =============================================
+strand_sense  The chainer records its best anchor's strand inverted (a combinational  one inverter in the east logic
+              change in the east logic)
+enable_stage  One more register stage on the control register's enable bit on its    one scan flop and one NOR2 in the middle band,
+              way to the seed packer                                                 west of the RAM channels
+============  =====================================================================  =============================================
+
+A third, planted change asks for four AO22 beside the east credit counter and must stop. A change script that misses one connection must fail the equivalence check, and one that leaves the spare flop's scan enable tied must fail the scan shift simulation (Mapper slice own checks).
+
 Verification
 ------------
 

@@ -16,7 +16,7 @@ ECO_START_SUM := eco/start$(GRADE_SUFFIX).sha256
 ECO_LEDGER := eco/ledger$(GRADE_SUFFIX).txt
 ECO_CONFIG = $(DESIGN)-eco-$(notdir $(ECO_BASE))
 ECO_FLOW := flow/eco_settings.tcl flow/settings.tcl flow/common.tcl tools/tools.mk
-ECO_TREE := rtl model tb tests/cases constraints views design.json design_1ghz.json runs/signoff.csv \
+ECO_TREE := rtl model tb tests/cases constraints views doc/plan.rst design.json design_1ghz.json runs/signoff.csv \
   signoff/$(DESIGN).limits.toml signoff/$(DESIGN)_1ghz.limits.toml
 ECO_LAYERS = $(shell sed -n 's/^set eco_layers {\(.*\)}/\1/p' flow/eco_settings.tcl)
 
@@ -35,8 +35,9 @@ eco-metal: check-eco-name $(ECO_BUILD)/8_eco.gds $(ECO_BUILD)/8_eco.v eco-equiv 
 eco-start: $(ECO_BUILD)/start.def
 $(ECO_BUILD)/start.def: $(BUILD)/6_final.def $(ECO_START_SUM) | check-eco-name
 	@mkdir -p $(@D)
-	@if ! sha256sum --status -c $(ECO_START_SUM); then \
-	  echo "FAIL: $(BUILD)/6_final.def is not release 1.2's final layout (sha256 $$(sha256sum < $(BUILD)/6_final.def | cut -c1-16)..., $(ECO_START_SUM) holds $$(cut -c1-16 $(ECO_START_SUM))...)"; \
+	@built=$$(sha256sum < $< | cut -d' ' -f1); released=$$(cut -d' ' -f1 $(ECO_START_SUM)); \
+	  if [ "$$built" != "$$released" ]; then \
+	  echo "FAIL: $< is not release 1.2's final layout (sha256 $${built:0:16}..., $(ECO_START_SUM) holds $${released:0:16}...)"; \
 	  exit 1; fi
 	cp $< $@
 
@@ -47,9 +48,10 @@ $(ECO_DIR)/stamps/tree: FORCE | check-eco-name
 
 eco-tree: $(ECO_DIR)/.tree
 $(ECO_DIR)/.tree: $(ECO_DIR)/stamps/tree
-	rm -rf $(addprefix $(ECO_DIR)/,rtl model tb tests constraints views signoff runs design.json design_1ghz.json)
-	mkdir -p $(ECO_DIR)/tests $(ECO_DIR)/signoff $(ECO_DIR)/runs
+	rm -rf $(addprefix $(ECO_DIR)/,rtl model tb tests constraints views doc signoff runs design.json design_1ghz.json)
+	mkdir -p $(ECO_DIR)/tests $(ECO_DIR)/signoff $(ECO_DIR)/runs $(ECO_DIR)/doc
 	cp -r rtl model tb constraints views design.json design_1ghz.json $(ECO_DIR)/
+	cp doc/plan.rst $(ECO_DIR)/doc/
 	cp -r tests/cases $(ECO_DIR)/tests/
 	cp signoff/*.limits.toml $(ECO_BASE)/$(ECO_CONFIG).toml $(ECO_DIR)/signoff/
 	cp runs/signoff.csv $(ECO_DIR)/runs/
@@ -121,10 +123,16 @@ $(ECO_BUILD)/timing.txt: $(ECO_BUILD)/start.spef $(ECO_BUILD)/8_eco.spef $(ECO_B
 	mv $@.new $@
 	cat $@
 
-# the changed routed netlist against the changed RTL
+# the changed routed netlist against the changed RTL, with each spare flop
+# named after the changed RTL's synthesized register that it stands for
 eco-equiv: $(ECO_BUILD)/8_eco.v $(ECO_BUILD)/1_synth.v
+	while read -r spare name; do \
+	  register=$$(grep -o -m1 -E "[ \\\\]$$name[$$][A-Za-z0-9_]*" $(ECO_BUILD)/1_synth.v | tr -d ' \\\\'); \
+	  [ -n "$$register" ] || { echo "FAIL: no register $$name in $(ECO_BUILD)/1_synth.v"; exit 1; }; \
+	  echo "$$spare $$register"; \
+	done < $(ECO_BUILD)/registers.txt > $(ECO_BUILD)/equiv_rename.txt
 	$(MAKE) --no-print-directory equiv-given EQUIV_NETLIST=$(ECO_BUILD)/8_eco.v EQUIV_RUN=$(ECO_BUILD)/equiv \
-	  EQUIV_RTL="$(ECO_RTL)" EQUIV_STAGES=$(ECO_BUILD)/stages
+	  EQUIV_RTL="$(ECO_RTL)" EQUIV_STAGES=$(ECO_BUILD)/stages EQUIV_RENAME=$(ECO_BUILD)/equiv_rename.txt
 
 # scan shift through every chain of the changed netlist
 eco-scan: $(ECO_BUILD)/8_eco.v

@@ -268,6 +268,13 @@ proc eco_chains {} {
   return $chains
 }
 
+# A spare flop that stands for a new register of the changed RTL, by the
+# register's RTL name, so that the equivalence check can pair the two
+set stands_for {}
+proc eco_stands_for {inst name} {
+  lappend ::stands_for [list [$inst getName] $name]
+}
+
 # the change itself
 source $change_script
 
@@ -321,6 +328,11 @@ foreach name $used_spares {
   set inst [$block findInst $name]
   lassign [centre $inst] x y
   puts $channel "$name [[$inst getMaster] getName] [micron $x] [micron $y]"
+}
+close $channel
+set channel [open $out_dir/registers.txt w]
+foreach pair $stands_for {
+  puts $channel [join $pair " "]
 }
 close $channel
 write_def $out_dir/7_change.def

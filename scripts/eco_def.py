@@ -7,7 +7,8 @@ import sys
 
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 LAYER = re.compile(r"(?:ROUTED|FIXED|COVER|NEW)\s+(\S+)")
-# a via from metal N to metal N + 1, named VIA12 to VIA89 in the kit
+# a via from metal N to metal N + 1, named VIA12 to VIA89 in the kit, with a
+# pad on each of the two metals
 VIA = re.compile(r"^VIA(\d)(\d)$")
 
 
@@ -123,7 +124,7 @@ def layers_of(text):
         for word in statement.split():
             via = VIA.match(word)
             if via:
-                used.add(f"V{via.group(1)}")
+                used.update((f"M{via.group(1)}", f"V{via.group(1)}", f"M{via.group(2)}"))
     return used
 
 

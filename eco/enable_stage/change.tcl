@@ -61,3 +61,4 @@ set scan_input [eco_pin $next SI]
 set previous [$scan_input getNet]
 eco_connect [eco_untie $flop SI] $previous
 eco_connect $scan_input $staged
+eco_stands_for $flop enable_stage

@@ -29,14 +29,13 @@ name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
 # Metal-only: the same cells in the same places as the released layout, and
-# no change to M1, the pins, the pin order or the outline. The enable bit's
-# net is redrawn whole, and its old wire ran on M6 and M7 to the scan path's
-# hold buffer, so those masks change too.
+# no change to the pins, the pin order or the outline. The enable bit's net is
+# redrawn whole, and its old wire ran on M6 and M7 to the scan path's hold
+# buffer, so every metal and via mask up to M7 changes, and no layer is kept.
 [frozen]
 start = "build/start.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M1"]
-reason = "the change routes on M2 to M5 and redraws nets that ran on M2 to M7, so it re-spins M2 to M7 and V1 to V6 and keeps M1"
+reason = "the change routes on M2 to M5, with via pads on M1, and redraws nets that ran on M2 to M7, so it re-spins M1 to M7 and V1 to V6"
 
 [[inserted]]
 hold = { scan_en = 0 }
