@@ -1,7 +1,7 @@
 The project's own checks
 ========================
 
-Sign-off judges function, logic, timing, layout and the decks. The checks below cover what it does not measure, and each was run once on a deliberately bad input, in a scratch copy, to see it fail. Twenty bad inputs are kept in ``tests/faults/`` (marked in the table). Sign-off's ``faults`` check plants nineteen of them on every whole run of the 900 MHz grade and requires the check to pass without the fault and fail with it. The 1 GHz grade's configuration plants the thirteen that damage a built file again on the grade's own layout (those that patch the RTL or the bench are the same for both grades and stand in the 900 MHz configuration); its utilization fault grows the die by four steps (53.78%), since three steps leave the grade, with 200 um2 more cells, at 54.32%. The SPEF fault needs a finished sign-off report, so it was planted by hand. The others were run by hand once and are not kept.
+Sign-off judges function, logic, timing, layout and the decks. The checks below cover what it does not measure, and each was run once on a deliberately bad input, in a scratch copy, to see it fail. Twenty-four bad inputs are kept in ``tests/faults/`` (marked in the table). Sign-off's ``faults`` check plants twenty-one of them on every whole run of the 900 MHz grade and requires the check to pass without the fault and fail with it. The 1 GHz grade's configuration plants the thirteen that damage a built file again on the grade's own layout (those that patch the RTL or the bench are the same for both grades and stand in the 900 MHz configuration); its utilization fault grows the die by four steps (53.78%), since three steps leave the grade, with 200 um2 more cells, at 54.32%. The SPEF fault needs a finished sign-off report, so it was planted by hand, and so were the two metal-only change scripts that need a change's whole flow before their check. The others were run by hand once and are not kept.
 
 =============================================  ============================================  ====================================================================
 Check                                          Holds                                         Seen to fail on
@@ -49,7 +49,22 @@ Corner models (``make check-models``)          every arc within 10 ps or 3%     
 Hand-off SPEF (``make check-spef``)            the hand-off netlist and SPEF, timed flat,    20 fF more on the net into the worst setup endpoint (kept, planted by
                                                give sign-off's worst slacks within 1 ps      hand: 80 ps off at func SS)
 Four-state X check (``make xcheck``)           no unknown control output after reset         an RTL copy without the reset of the merge unit's credit counter (kept)
-Scan shift (``make scan-shift``)               a pattern through all eight chains            one SI rewired (kept), one clock gate's SE tied low (kept), one scan flop's clock tied low (kept), a wrong chain length
+Scan shift (``make scan-shift``)               a pattern through all eight chains            one SI rewired (kept), one clock gate's SE tied low (kept), one scan flop's clock tied low (kept), a wrong chain length,
+                                                                                             and the enable_stage change with its spare flop's SE left tied low
+                                                                                             (kept, by hand: 713 mismatches in chain 4)
+Metal-only start (``make eco-start``)          the grade's final DEF is release 1.2's, by    the 900 MHz final DEF with one byte changed (kept)
+                                               its sha256
+Spare search (``make eco-change``)             a free spare of each kind within 30 um of     a change that asks for four AO22 beside the east credit counter,
+                                               every pin that it connects                    where one lies within reach (kept)
+Metal-only comparison (``eco_def.py``)         no cell added, removed, moved or resized, no  a changed layout with one cell moved by one site; one with the VIA12
+                                               other net, pin or supply wire changed, new    onto the NOR2's output of the enable_stage change removed (the net
+                                               wiring on M1 to M5 and V1 to V4 only, every   falls into two parts)
+                                               changed net joined to all its pins
+Change routing (``flow/eco_route.tcl``)        no overflow or DRC error, every changed net   the enable_stage change routed on M2 alone, and on M2 and M3 with one
+                                               routed                                        detailed routing pass (both stop at global route)
+Change equivalence (``make eco-equiv``)        the changed routed netlist equals the         the strand_sense change without its last connection (kept, by hand:
+                                               changed RTL                                   the checker found no relation between the registers and gave no
+                                                                                             answer after 27 minutes (exit 2), which fails the check)
 =============================================  ============================================  ====================================================================
 
 The four-state X check also found a real fault in the routed netlist of an earlier run: a scan chain ended on a register of an index bank that reloaded the bucket RAM's unknown output every cycle, so ``scan_out[0]`` was unknown after reset. The bank now loads that register only on a lookup.

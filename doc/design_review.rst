@@ -199,10 +199,10 @@ The plan's section on metal-only changes was reviewed against the requirements a
    * - A rebuild with another thread count or tool version places and routes differently. The frozen check passes against that rebuild, the abstract and Liberty still match, and the change's masks fit no base layers that were made.
      - high
      - The sha256 of each grade's release 1.2 final DEF is committed (``eco/start.sha256``, ``eco/start_1ghz.sha256``), and the flow stops when the start differs.
-     - A start DEF with one byte changed stops the flow (Mapper slice own checks)
+     - A start DEF with one byte changed stops the flow (The project's own checks)
    * - ``flow/eco.tcl`` repairs hold to 12 ps, while the released layout has 12.7 ps at FF, so a rerouted hold path that loses a picosecond gets a new buffer and the frozen check fails on an added cell. The stage also removes and re-places fill, runs repair and detailed placement, destroys the whole wire of every touched net (M7 wires over the RAMs included), and stops at the first connection to a do-not-touch spare.
      - high
-     - A separate metal-only flow (``flow/eco_change.tcl``, ``flow/eco_route.tcl``) with no repair, fill or placement command, every other net held as special wiring while the changed nets are routed on M2 to M5, do-not-touch lifted only on the spares and tie nets that a change uses, and cells added, removed, moved and resized checked to be zero before sign-off (``scripts/eco_def.py compare``).
+     - A separate metal-only flow (``flow/eco_change.tcl``, ``flow/eco_route.tcl``) with no repair, fill or placement command. Every other net is held as special wiring while the changed nets, cut back to the wires that still lead to their pins, are completed on M2 to M5. Do-not-touch is lifted only on the spares and tie nets that a change uses, and cells added, removed, moved and resized are checked to be zero before sign-off (``scripts/eco_def.py compare``).
      - Sign-off's frozen check (base layers and the unchanged layers) on each trial, runs 16 and 17
    * - Once the first trial's spares are in a committed ledger, ``make signoff`` rebuilds that trial and finds its own spares taken. Each group has one AO22 and the next group lies beyond the 30 um reach, so the trial stops or builds a layout that differs from its record. Both grades place spares with the same names.
      - medium
@@ -211,7 +211,7 @@ The plan's section on metal-only changes was reviewed against the requirements a
    * - The 11,452 chained flops give chains 0 to 3 1,432 flops and chains 4 to 7 1,431, and the west lies in the stripes of chains 0 to 3, so a spare flop joined to its nearest chain makes 1,433 against 1,431 and the scan shift simulation fails its balance. The spare's scan enable is also still tied low.
      - medium
      - A used spare flop goes in front of the nearest flop of a shortest chain, and its SE joins the nearest ``scan_en`` net of true polarity. In the west that costs a long scan wire (51 um in the enable_stage trial), which the trial's record reports.
-     - The scan shift simulation on the enable_stage trial's netlist, and the same change with its scan enable left tied (Mapper slice own checks)
+     - The scan shift simulation on the enable_stage trial's netlist, and the same change with its scan enable left tied (The project's own checks)
 
 Also noted, without a change to the plan: a spare flop has a QN output only and no reset, so it takes a group's NOR2 for its reset (Mapper slice design plan, Metal-only changes); at 1 GHz the merge unit and chainer keep 60 to 72 ps, which one RVT spare and 60 um of wire can use up (the plan's slack table); sign-off's DRC samples windows, so each trial's DRC was run with further seeds; a missed scan connection passes the equivalence check and only the scan shift simulation catches it; every change of a grade shares one start.
 

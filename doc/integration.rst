@@ -215,7 +215,7 @@ A functional fix after the base layers are made is built from the spare cells wi
 
 What the chip receives from a change:
 
-- new masks for M1 to M5 and V1 to V4 at most for the new wires (M1 only for the pads of vias onto pins), plus the layers of the old wires of each net that the change reconnects. The change's record names them.
+- new masks for the layers on which the change adds or cuts wire: M1 to M5 and V1 to V4 at most for new wires (M1 only for the pads of vias onto pins), and M6 and M7 as well when a net that gains a pin had wire above M5, since the router then draws that net again. The change's record names them.
 - a new GDS, netlist and Liberty. The abstract and pin order stay equal to the release's, so the chip's floorplan and routing are untouched.
 - the change's sign-off report and record, and the spares it used, which enter the grade's ledger (``eco/ledger.txt`` or ``eco/ledger_1ghz.txt``) when the change is released.
 

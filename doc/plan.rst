@@ -242,7 +242,7 @@ Layers and masks
 
 We measured the released 900 MHz layout before naming the layers (the 1 GHz layout is within a point of it). Every spare pin lies on M1, and the router reaches it through V1 from M2. The 36 tie nets carry 186 um of wire, 65% on M2, 4% on M3 and 31% on M4 (an M4 hop over the group's two flops), joined by vias from V1 to V3, so untying a spare input changes M2 to M4. The signal wiring of the whole layout lies 15% on M2, 26% on M3, 20% on M4, 19% on M5, 12% on M6 and 9% on M7, and none of it on M1.
 
-A change therefore routes its new wires on M2 to M5 (``eco_min_layer`` and ``eco_max_layer``), through V1 to V4. The router draws no wire on M1, which holds the cells' pins and rails, but every VIA12 that lands on a pin has its pad on M1, so a change that reconnects a pin also re-spins M1. M6 and M7 hold the power straps and the event stream's wires over the RAMs and get no new wire. The router redraws a changed net whole, so the masks that a change re-spins are the layers of its new wires and those of the old wires of every net that it reconnects. The flow prints them (``masks changed`` in ``8_compare.txt``), and the change's sign-off configuration keeps every other layer frozen. A reconnected net that ran on M6 or M7 costs those masks too. The strand_sense trial re-spins M1 to M4 and V1 to V3. The enable_stage trial re-spins M1 to M7 and V1 to V6, because the enable bit's net ran 16 um on M6 to the scan path's hold buffer.
+A change therefore routes its new wires on M2 to M5 (``eco_min_layer`` and ``eco_max_layer``), through V1 to V4. The router draws no wire on M1, which holds the cells' pins and rails, but every VIA12 that lands on a pin has its pad on M1, so a change that reconnects a pin also re-spins M1. M6 and M7 hold the power straps and the event stream's wires over the RAMs and get no new wire. A changed net keeps the wires that still lead to its pins, and the masks that a change re-spins are those of the wires it adds or cuts. The flow prints them (``masks changed`` in ``8_compare.txt``), and the change's sign-off configuration keeps every other layer frozen. One case costs more: the router takes up again the whole wire of a changed net that gains a pin while its kept wire runs above M5, so that net's M6 and M7 change too. The strand_sense trial re-spins M1 to M5 and V1 to V4. The enable_stage trial re-spins M1 to M7 and V1 to V6, because the enable bit's net, which gains the NOR2's input, ran 16 um on M6 to the scan path's hold buffer.
 
 Reach, kinds and ledger
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -257,7 +257,7 @@ The flow
 1. The start layout is checked against release 1.2's sha256 and copied into the change's folder. A rebuild with another thread count or tool version would place and route differently, and its masks would fit no base layers that were made, so a mismatch stops the flow.
 2. The change's RTL and model patches are applied to a copy of the project, and the cases are regenerated from the changed model. The testbench files stay as they are. The changed RTL is synthesized as the reference for the equivalence checks.
 3. The gate-level change (``flow/eco_change.tcl`` running ``eco/NAME/change.tcl``) finds registers by the names that synthesis keeps and every other net and pin by query from them. Inputs that a change uses are taken off the group's tie net, and the others stay tied. Do-not-touch is lifted only on the spares and tie nets that the change uses and is set again after. The step fails when any cell was added, removed, moved, resized or re-placed.
-4. Routing (``flow/eco_route.tcl``) runs in a scratch copy. Every net outside the change is made special, with its shapes as special wires, because the router otherwise also reroutes neighbouring and clock nets and honours neither a FIXED wire type nor do-not-touch. The changed nets lose their wires and are routed on M2 to M5. The step runs no repair, placement or fill command, and fails on overflow, a DRC error, an unrouted changed net or a wire outside the layers. ``scripts/eco_def.py`` splices the changed nets' wiring into the changed DEF and compares the result with the start: every component, pin, supply wire and blockage and every other net must be unchanged. Cells added, removed, moved and resized must all be zero.
+4. Routing edits each changed net in place. ``scripts/eco_def.py trim`` first cuts back, on every net that lost a pin, the wiring that led only to that pin: every shape on the lost pin goes, and then every shape that no longer joins two others, until each remaining branch ends on a pin that stays. The router (``flow/eco_route.tcl``) then runs in a scratch copy. Every net outside the change is made special, with its shapes as special wires, because the router otherwise also reroutes neighbouring and clock nets and honours neither a FIXED wire type nor do-not-touch. The changed nets keep their trimmed wires, and the router adds what their new pins need on M2 to M5. The step runs no repair, placement or fill command, and fails on overflow, a DRC error, an unrouted changed net or a wire outside the layers. ``scripts/eco_def.py splice`` puts the changed nets' wiring into the changed DEF, and ``scripts/eco_def.py compare`` checks the result against the start: every component, pin, supply wire and blockage and every other net must be unchanged, cells added, removed, moved and resized must all be zero, new wiring may lie only on M1 (via pads) to M5, and every changed net must join all its pins through its wiring.
 5. The netlist, the GDS and the abstract of the changed layout. The abstract and pin order must equal release 1.2's (sign-off's rebuilt check).
 6. Extraction and timing at SS, TT and FF, in both modes, on the start and the changed layout, with the worst setup and hold through each changed net (``timing.txt``).
 7. The equivalence check of the changed routed netlist against the changed RTL, the scan shift simulation on the changed netlist, and the whole sign-off on the change's configuration in its folder, recorded with ``--record``.
@@ -305,7 +305,7 @@ enable_stage  One more register stage on the control register's enable bit on it
               way to the seed packer                                                 west of the RAM channels
 ============  =====================================================================  =============================================
 
-A third, planted change asks for four AO22 beside the east credit counter and must stop. A change script that misses one connection must fail the equivalence check, and one that leaves the spare flop's scan enable tied must fail the scan shift simulation (Mapper slice own checks).
+A third, planted change asks for four AO22 beside the east credit counter and must stop. A change script that misses one connection must fail the equivalence check, and one that leaves the spare flop's scan enable tied must fail the scan shift simulation (The project's own checks).
 
 Verification
 ------------

@@ -20,7 +20,7 @@ ECO_TREE := rtl model tb tests/cases constraints views doc/plan.rst design.json 
   signoff/$(DESIGN).limits.toml signoff/$(DESIGN)_1ghz.limits.toml
 ECO_LAYERS = $(shell sed -n 's/^set eco_layers {\(.*\)}/\1/p' flow/eco_settings.tcl)
 
-.PHONY: eco-metal eco-start eco-tree eco-synth eco-change eco-change-dry eco-route eco-timing eco-equiv eco-scan \
+.PHONY: eco-metal eco-start eco-tree eco-synth eco-change eco-change-dry eco-route eco-timing eco-equiv eco-scan eco-drc \
   eco-views eco-picture eco-signoff check-eco-name
 
 check-eco-name:
@@ -80,15 +80,18 @@ eco-change-dry: check-eco-name $(ECO_DRY_DEF)
 	ECO_DRY_RUN=1 ECO_START=$(ECO_DRY_DEF) ECO_OUT=$(ECO_BUILD) $(ECO_CHANGE_RUN) 2>&1 | grep -E '^(spare|scan|changed nets|dry run|FLOW ERROR)'; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-# routing of the changed nets only, spliced into the changed DEF and compared
-# with the start: no cell added, removed, moved or resized, and no other net
-# or layer touched
+# routing of the changed nets only: each keeps the wires that still lead to
+# its pins, and the router adds the rest. The result is spliced into the
+# changed DEF and compared with the start: no cell added, removed, moved or
+# resized, and no other net touched.
 eco-route: $(ECO_BUILD)/8_eco.def
 $(ECO_BUILD)/8_eco.def: $(ECO_BUILD)/7_change.def flow/eco_route.tcl scripts/eco_def.py $(ECO_FLOW)
+	python3 scripts/eco_def.py trim $< $(ECO_BUILD)/pins.txt $(ECO_BUILD)/7_trimmed.def | tee $(ECO_BUILD)/7_trim.txt
 	ECO_OUT=$(ECO_BUILD) $(PNR) flow/eco_route.tcl > $(ECO_BUILD)/8_route.log 2>&1 || { tail -n 15 $(ECO_BUILD)/8_route.log; exit 1; }
 	python3 scripts/eco_def.py splice $< $(ECO_BUILD)/7_routed_scratch.def $(ECO_BUILD)/changed_nets.txt $@.new
 	python3 scripts/eco_def.py compare $(ECO_BUILD)/start.def $@.new $(ECO_BUILD)/changed_nets.txt \
-	  --layers $(subst $(space),$(comma),$(strip $(ECO_LAYERS))) | tee $(ECO_BUILD)/8_compare.txt; test $${PIPESTATUS[0]} -eq 0
+	  --layers $(subst $(space),$(comma),$(strip $(ECO_LAYERS))) --pins $(ECO_BUILD)/pins.txt \
+	  | tee $(ECO_BUILD)/8_compare.txt; test $${PIPESTATUS[0]} -eq 0
 	mv $@.new $@
 
 comma := ,
@@ -104,10 +107,13 @@ $(ECO_BUILD)/8_eco.gds: $(ECO_BUILD)/8_eco.def scripts/merge_gds.py
 # extracted timing at SS, TT and FF in both modes, before and after, one
 # corner and mode a session, six sessions side by side
 ECO_CORNERS := SS TT FF
-ECO_TIMING_RUN = ECO_NETS=$(ECO_BUILD)/changed_nets.txt openroad -no_splash -threads 1 -exit scripts/eco_timing.tcl
+# Parasitics come from the open tool that sign-off runs, so that they equal
+# sign-off's own, as for the hand-off SPEF.
+ECO_TIMING_RUN = ECO_NETS=$(ECO_BUILD)/changed_nets.txt $(PNR) scripts/eco_timing.tcl
 eco-timing: $(ECO_BUILD)/timing.txt
 $(ECO_BUILD)/%.spef: $(ECO_BUILD)/%.def scripts/eco_timing.tcl
-	ECO_CORNER=SS ECO_LABEL=$* ECO_DEF=$< ECO_SPEF_OUT=$@ $(ECO_TIMING_RUN) > $(ECO_BUILD)/extract_$*.log 2>&1 \
+	ECO_CORNER=SS ECO_LABEL=$* ECO_DEF=$< ECO_SPEF_OUT=$@ ECO_NETS=$(ECO_BUILD)/changed_nets.txt \
+	  openroad -no_splash -threads $(THREADS) -exit scripts/eco_timing.tcl > $(ECO_BUILD)/extract_$*.log 2>&1 \
 	  || { tail -n 15 $(ECO_BUILD)/extract_$*.log; exit 1; }
 
 $(ECO_BUILD)/timing.txt: $(ECO_BUILD)/start.spef $(ECO_BUILD)/8_eco.spef $(ECO_BUILD)/changed_nets.txt $(ECO_FLOW) $(SDC_FILE) $(CONSTRAINTS)/shift.sdc
@@ -154,3 +160,17 @@ $(ECO_BUILD)/8_eco.png: $(ECO_BUILD)/8_eco.def scripts/eco_picture.py
 eco-signoff: eco-metal
 	cd $(ECO_DIR) && flock $(CURDIR)/build/.signoff.lock signoff run signoff/$(ECO_CONFIG).toml $(SIGNOFF_ARGS) 2>&1 \
 	  | tee ../$(notdir $(ECO_DIR))_signoff.log
+
+# Sign-off's DRC draws a sample of windows. More draws (SEEDS), and how much
+# of the changed nets' wiring lies in the windows of each draw, the whole
+# sign-off's own included.
+SEEDS ?= 2 3
+eco-drc:
+	cd $(ECO_DIR) && for seed in $(SEEDS); do \
+	  flock $(CURDIR)/build/.signoff.lock signoff run signoff/$(ECO_CONFIG).toml --only drc --seed $$seed --out build/drc_seed$$seed \
+	    > build/drc_seed$$seed.log 2>&1; tail -n 3 build/drc_seed$$seed.log; \
+	done
+	for run in $(ECO_BUILD)/signoff/$(ECO_CONFIG) $(addprefix $(ECO_BUILD)/drc_seed,$(SEEDS)); do \
+	  echo "== $$run"; grep -h -o '"verdict": "[A-Z]*"' $$run/report.json; \
+	  $(PYTHON_EXE) scripts/drc_windows.py $$run/drc $(ECO_BUILD)/8_eco.def $(ECO_BUILD)/changed_nets.txt || exit 1; \
+	done | tee $(ECO_BUILD)/drc_windows.txt

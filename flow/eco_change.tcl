@@ -56,6 +56,31 @@ proc mark_changed {net} {
   }
 }
 
+# The pins that a net loses, so that routing can cut back the wire that led
+# to them and keep the rest
+proc pin_shapes {iterm} {
+  set shapes {}
+  set transform [[$iterm getInst] getTransform]
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL"} continue
+      set rect [odb::Rect]
+      $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $transform apply $rect
+      lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return $shapes
+}
+
+set pin_lines {}
+proc mark_removed {net iterm} {
+  foreach shape [pin_shapes $iterm] {
+    lappend ::pin_lines "[$net getName] removed [string map {" " _} [pin_name $iterm]] [join $shape " "]"
+  }
+}
+
 proc micron {value} {
   format %.2f [expr {double($value) / $::dbu}]
 }
@@ -156,6 +181,7 @@ proc eco_untie {inst pin} {
   }
   $net setDoNotTouch 0
   mark_changed $net
+  mark_removed $net $iterm
   $iterm disconnect
   return $iterm
 }
@@ -164,6 +190,7 @@ proc eco_connect {iterm net} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     mark_changed $old
+    mark_removed $old $iterm
     $old setDoNotTouch 0
     $iterm disconnect
   }
@@ -329,6 +356,17 @@ foreach name $used_spares {
   lassign [centre $inst] x y
   puts $channel "$name [[$inst getMaster] getName] [micron $x] [micron $y]"
 }
+close $channel
+foreach name $changed_nets {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    foreach shape [pin_shapes $iterm] {
+      lappend pin_lines "$name kept [string map {" " _} [pin_name $iterm]] [join $shape " "]"
+    }
+  }
+}
+set channel [open $out_dir/pins.txt w]
+puts $channel [join $pin_lines \n]
 close $channel
 set channel [open $out_dir/registers.txt w]
 foreach pair $stands_for {

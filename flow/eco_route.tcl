@@ -2,8 +2,10 @@
 # layers that a change may use. This runs in a scratch copy of the layout.
 # Every other net is made special with its shapes as special wires, because
 # the router otherwise also reroutes neighbours and clock nets (their FIXED
-# wire type and do-not-touch are not honoured). The changed nets' new wiring
-# is then spliced into the changed DEF by scripts/eco_splice.py.
+# wire type and do-not-touch are not honoured). A changed net keeps the wires
+# that still lead to its pins (scripts/eco_def.py trim cut back the rest), and
+# the router adds what its new pins need. The changed nets' wiring is then
+# spliced into the changed DEF by scripts/eco_def.py splice.
 
 source flow/settings.tcl
 source flow/common.tcl
@@ -19,7 +21,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $ram_lefs] {
   read_lef $lef
 }
-read_def $out_dir/7_change.def
+read_def $out_dir/7_trimmed.def
 set block [ord::get_db_block]
 
 set channel [open $out_dir/changed_nets.txt]
@@ -32,12 +34,7 @@ set shapes [odb::dbWireShapeItr]
 set held 0
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if {[$net getName] in $changed} {
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    continue
-  }
+  if {[$net getName] in $changed} continue
   if {$wire eq "NULL"} continue
   set special [odb::dbSWire_create $net ROUTED]
   $shapes begin $wire
@@ -78,36 +75,14 @@ if {[file size $drc_report] > 0} {
   fail "detailed route leaves DRC errors ($drc_report)"
 }
 
-# every changed net with two or more pins is routed, within the layers
-set allowed {}
-set inside 0
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getName] eq $eco_min_layer} {
-    set inside 1
-  }
-  if {$inside} {
-    lappend allowed [$layer getName]
-  }
-  if {[$layer getName] eq $eco_max_layer} {
-    break
-  }
-}
+# every changed net with two or more pins has wiring; the comparison with the
+# start checks its layers and that it joins all its pins
 foreach name $changed {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-  set wire [$net getWire]
-  if {$pins < 2} continue
-  if {$wire eq "NULL"} {
+  if {$pins >= 2 && [$net getWire] eq "NULL"} {
     fail "changed net $name was not routed"
-  }
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} continue
-    set layer [[$shape getTechLayer] getName]
-    if {$layer ni $allowed} {
-      fail "changed net $name has a wire on $layer"
-    }
   }
 }
 write_def $out_dir/7_routed_scratch.def

@@ -28,12 +28,12 @@ name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
 # Metal-only: the same cells in the same places as the released layout, and
-# no change to M5 to M7, V4 to V6, the pins, the pin order or the outline
+# no change to M6, M7, V5, V6, the pins, the pin order or the outline
 [frozen]
 start = "build/start.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M5", "M6", "M7", "V4", "V5", "V6"]
-reason = "the change routes on M2 to M4 and redraws nets that ran on M2 to M4, with via pads on M1, so it re-spins only M1 to M4 and V1 to V3"
+layers = ["M6", "M7", "V5", "V6"]
+reason = "the change routes on M2 to M5, with via pads on M1, and keeps the wires that still lead to the reconnected pins, so it re-spins only M1 to M5 and V1 to V4"
 
 [[inserted]]
 hold = { scan_en = 0 }
