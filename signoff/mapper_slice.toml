@@ -219,6 +219,6 @@ needs = ["build/mapper_slice/6_final.def"]
 [[fault]]
 name = "eco_spares_beyond_reach"
 build = "cp tests/faults/eco_spares_beyond_reach/change.tcl eco/strand_sense/change.tcl"
-command = "make eco-change-dry ECO=strand_sense ECO_DRY_DEF=build/mapper_slice/3_place.def"
+command = "make -o build/mapper_slice/3_place.def eco-change-dry ECO=strand_sense ECO_DRY_DEF=build/mapper_slice/3_place.def"
 says = "no free ao22 spare within 30.0 um"
 needs = ["build/mapper_slice/3_place.def"]
