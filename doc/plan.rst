@@ -296,14 +296,14 @@ Trial changes
 
 Two trial changes show the flow on the 900 MHz layout. Each is one that a late fix plausibly needs, where the slack allows a spare cell and its wire. Neither is for the chip, and neither enters a ledger.
 
-============  =====================================================================  =============================================
-Change        What it does                                                           Spares
-============  =====================================================================  =============================================
-strand_sense  The chainer records its best anchor's strand inverted (a combinational  one inverter in the east logic
-              change in the east logic)
-enable_stage  One more register stage on the control register's enable bit on its    one scan flop and one NOR2 in the middle band,
-              way to the seed packer                                                 west of the RAM channels
-============  =====================================================================  =============================================
+============  ==========================================================  ============================================
+Change        What it does                                                Spares
+============  ==========================================================  ============================================
+strand_sense  The chainer records its best anchor's strand inverted (a    one inverter in the east logic
+              combinational change in the east logic)
+enable_stage  One more register stage on the control register's enable    one scan flop and one NOR2 in the middle band
+              bit on its way to the seed packer
+============  ==========================================================  ============================================
 
 A third, planted change asks for four AO22 beside the east credit counter and must stop. A change script that misses one connection must fail the equivalence check, and one that leaves the spare flop's scan enable tied must fail the scan shift simulation (The project's own checks).
 

@@ -171,6 +171,7 @@ eco-drc:
 	    > build/drc_seed$$seed.log 2>&1; tail -n 3 build/drc_seed$$seed.log; \
 	done
 	for run in $(ECO_BUILD)/signoff/$(ECO_CONFIG) $(addprefix $(ECO_BUILD)/drc_seed,$(SEEDS)); do \
-	  echo "== $$run"; grep -h -o '"verdict": "[A-Z]*"' $$run/report.json; \
-	  $(PYTHON_EXE) scripts/drc_windows.py $$run/drc $(ECO_BUILD)/8_eco.def $(ECO_BUILD)/changed_nets.txt || exit 1; \
+	  echo "$$run: $$(grep -h -o '"status": "[a-z]*"' $$run/report.json | head -1), $$(grep -h '^SIGNOFF' $$run/../$$(basename $$run).log 2>/dev/null | cut -c1-40)"; \
 	done | tee $(ECO_BUILD)/drc_windows.txt
+	$(PYTHON_EXE) scripts/drc_windows.py $(ECO_BUILD)/8_eco.def $(ECO_BUILD)/changed_nets.txt \
+	  $(ECO_BUILD)/signoff/$(ECO_CONFIG)/drc $(addsuffix /drc,$(addprefix $(ECO_BUILD)/drc_seed,$(SEEDS))) | tee -a $(ECO_BUILD)/drc_windows.txt

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """How much of a change's new wiring lies in the windows of one sign-off DRC run.
 
-Usage: drc_windows.py DRC_FOLDER DEF CHANGED_NETS
-DRC_FOLDER holds the window*.gds clips of one DRC run. A clip keeps whole
+Usage: drc_windows.py DEF CHANGED_NETS DRC_FOLDER...
+Each DRC_FOLDER holds the window*.gds clips of one DRC run. The last line
+gives the share that the windows of all runs together hold. A clip keeps whole
 the long shapes that cross it (straps, rails), so its window is taken as the
 bounding box of its layer with the most shapes, halo included.
 """
@@ -65,29 +66,41 @@ def window_box(path):
 
 
 def main():
-    folder, def_path, nets_path = sys.argv[1:4]
+    def_path, nets_path = sys.argv[1:3]
+    folders = sys.argv[3:]
+    if not folders:
+        sys.exit("no DRC folder given")
     names = set(open(nets_path).read().split())
-    paths = sorted(glob.glob(os.path.join(folder, "window*.gds")), key=lambda p: int(re.findall(r"\d+", os.path.basename(p))[0]))
-    if not paths:
-        sys.exit(f"no window*.gds in {folder}")
-    windows = [(os.path.basename(path), window_box(path)) for path in paths]
     points = net_points(def_path, names)
     if not points:
         sys.exit(f"no wiring of the changed nets in {def_path}")
-    total = 0
-    inside = 0
-    for name in sorted(points):
-        hits = set()
-        count = 0
-        for x, y in points[name]:
-            found = [window for window, box in windows if box.contains(db.DPoint(x, y))]
-            hits.update(found)
-            count += bool(found)
-        total += len(points[name])
-        inside += count
-        print(f"{name}: {100.0 * count / len(points[name]):.0f}% of its wiring in drawn windows"
-              f"{' (' + ', '.join(sorted(hits)) + ')' if hits else ''}")
-    print(f"{len(windows)} windows drawn; {100.0 * inside / total:.0f}% of the changed nets' wiring lies in them")
+    seen = {name: [False] * len(points[name]) for name in points}
+    for folder in folders:
+        paths = sorted(glob.glob(os.path.join(folder, "window*.gds")), key=lambda p: int(re.findall(r"\d+", os.path.basename(p))[0]))
+        if not paths:
+            sys.exit(f"no window*.gds in {folder}")
+        windows = [(os.path.basename(path), window_box(path)) for path in paths]
+        print(f"== {folder}: {len(windows)} windows")
+        total = 0
+        inside = 0
+        for name in sorted(points):
+            hits = set()
+            count = 0
+            for index, (x, y) in enumerate(points[name]):
+                found = [window for window, box in windows if box.contains(db.DPoint(x, y))]
+                hits.update(found)
+                count += bool(found)
+                seen[name][index] = seen[name][index] or bool(found)
+            total += len(points[name])
+            inside += count
+            print(f"{name}: {100.0 * count / len(points[name]):.0f}% of its wiring in drawn windows"
+                  f"{' (' + ', '.join(sorted(hits)) + ')' if hits else ''}")
+        print(f"{100.0 * inside / total:.0f}% of the changed nets' wiring lies in this run's windows")
+    covered = sum(sum(flags) for flags in seen.values())
+    total = sum(len(flags) for flags in seen.values())
+    missed = [name for name, flags in sorted(seen.items()) if not all(flags)]
+    print(f"all {len(folders)} runs: {100.0 * covered / total:.0f}% of the changed nets' wiring lies in a drawn window"
+          f"{'; not wholly: ' + ', '.join(missed) if missed else ''}")
 
 
 if __name__ == "__main__":
