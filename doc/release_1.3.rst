@@ -1,7 +1,7 @@
 Mapper slice release 1.3
 ========================
 
-Release 1.3 adds the flow that builds a functional fix on the spare cells by changing metal and via masks only, and shows it on release 1.2's 900 MHz layout with two trial changes. The released design does not change: the RTL, the final layouts and the views of both grades are release 1.2's, and the trial changes are not for the chip. The release commit is tagged ``v1.3``. Its release run (run 18) clones it into an empty folder and runs ``make signoff SIGNOFF_ARGS=--release`` and ``make signoff GRADE=1ghz SIGNOFF_ARGS=--release``, which rebuild both grades and both trial changes and sign off all four.
+Release 1.3 adds the flow that builds a functional fix on the spare cells by changing metal and via masks only, and shows it on release 1.2's 900 MHz layout with two trial changes. The released design does not change: the RTL, the final layouts and the views of both grades are release 1.2's, and the trial changes are not for the chip. The release commit is bfd730c, tagged ``v1.3``. Its release run (run 18) cloned it into an empty folder and ran ``make signoff SIGNOFF_ARGS=--release`` and ``make signoff GRADE=1ghz SIGNOFF_ARGS=--release``, which rebuilt both grades and both trial changes: all four SIGNOFF PASS with ``--release``, nothing open, and every figure equal to the record.
 
 What was added
 --------------
@@ -66,7 +66,7 @@ Sign-off             SIGNOFF PASS, 29 passed             SIGNOFF PASS, 29 passed
 Results of both grades
 ----------------------
 
-The layouts and views of both grades are release 1.2's, so their figures are those of run 15, which the README's table gives: 900 MHz setup +75.7 ps at SS and hold +12.7 ps at FF, 1 GHz setup +59.6 ps and hold +12.7 ps. The release run checks them again on the rebuilt layouts.
+Every figure of both grades in run 18 equals release 1.2's (run 15), as the README's table gives: 900 MHz setup +75.7 ps at SS and hold +12.7 ps at FF, 1 GHz setup +59.6 ps and hold +12.7 ps, with 21 of 21 and 13 of 13 planted faults caught and all ten own checks passed on each grade.
 
 Open items and weaknesses
 -------------------------
@@ -78,5 +78,5 @@ Nothing is on either grade's pending list, and no limit was found to misstate th
 - The equivalence check of a change with a new register needs the spare flop named after that register in the checker's copy of the netlist; without it the check ended with no answer after 19 minutes. The planted missed connection also ended with no answer (after 27 minutes) rather than a counterexample, which fails the check but shows no failing trace.
 - The trim and the connectivity check model wires, vias and patches as rectangles; sign-off's LVS traced both trials' GDS in full and passed.
 - The planted equivalence and scan faults of a change are run by hand, not by sign-off, because each needs a change's whole flow.
-- Sign-off's lock check is not applicable in a change's folder; the change's configuration includes the grade's locked limits as copied into the project.
-- Each trial's sign-off DRC drew 66 of the 330 windows, which held 26% and 43% of the changed nets' wiring.
+- Sign-off's lock check is not applicable in a change's folder, which has no locked copy beside it. From the project's root, the change's configuration passes it (2 of 2).
+- Each trial's sign-off DRC drew 66 of the 330 windows, which held only 26% and 43% of the changed nets' wiring. Six more draws on each trial passed, and the seven draws together hold all of each trial's changed wiring.

@@ -77,3 +77,17 @@ Checks
    SIGNOFF PASS mapper_slice-eco-enable_stage: 29 passed; not applicable: lock, antenna, levels, faults, record
 
 Sign-off's DRC ran on 66 of the die's 330 windows, which held 43% of the changed nets' wiring (``scripts/drc_windows.py`` on that run's windows).
+
+DRC draws
+---------
+
+Sign-off's DRC samples 66 of the die's 330 windows, so we drew six more samples on the change's layout (``make eco-drc ECO=enable_stage SEEDS="2 3"`` and ``SEEDS="4 5 6 7"``, 554 to 1,063 s each). Every draw passed with 0 violations. ``scripts/drc_windows.py`` gives the share of the changed nets' wiring, sampled every 0.25 um, that lies in each draw's windows:
+
+============  ======  ======  ======  ======  ======  ======  ======
+Draw          own     2       3       4       5       6       7
+============  ======  ======  ======  ======  ======  ======  ======
+Share         43%     90%     41%     31%     79%     73%     25%
+============  ======  ======  ======  ======  ======  ======  ======
+
+Together the seven draws hold all of the changed wiring in a window that the deck ran on.
+

@@ -24,6 +24,8 @@ Run   Record                          Stage reached      WNS (ps)  TNS      Hold
                                       grades             +59.6     0        +12.7      0         0            1 GHz: as run 14
 16    ``16_strand_sense.rst``         sign-off (change)  +75.7     0        +12.7      0         0            trial change, 1 spare, as run 11
 17    ``17_enable_stage.rst``         sign-off (change)  +75.7     0        +12.7      0         0            trial change, 2 spares, as run 11
+18    ``18_release_1.3.rst``          release, both      +75.7     0        +12.7      0         0            as run 15, both changes as runs
+                                      grades, changes    +59.6     0        +12.7      0         0            16 and 17
 ====  ==============================  =================  ========  =======  =========  ========  ===========  ==============================
 
 The synthesis area is the synthesis report's own figure, which includes the eight RAMs. Placed areas count standard cells alone, and the percentage is sign-off's utilization (cells, taps and RAMs over the core).
