@@ -39,7 +39,7 @@ West and east ports are mirror pairs: ``ev_in_level[3]`` sits at the same height
 Event stream
 ------------
 
-At most one event is offered per cycle, and the slice never refuses one. Every event offered with ``ev_in_valid`` high in cycle t appears unchanged on ``ev_out_*`` in cycle t+3, configuration words and events outside reads included. ``ev_out_valid`` is low in every other cycle. The forwarding path does not depend on configuration or on any other part of the slice.
+At most one event is offered per cycle, and the slice never refuses one. Every event offered with ``ev_in_valid`` high in cycle t appears unchanged on ``ev_out_*`` in cycle t+3, configuration words and events outside reads included, unless a reset holds ``ev_out_valid`` low in cycle t+3 (Reset below). ``ev_out_valid`` is low in every other cycle. The forwarding path does not depend on configuration or on any other part of the slice.
 
 An event with ``ev_in_cfg`` low is a level event. Level events form reads:
 
@@ -140,7 +140,7 @@ The queue holds 32 items. An item is a start marker, an anchor (a hit) or an end
 2. the seed's hits, in lane order;
 3. the end marker, with the event that closes the read (its end event, or the start event of the next read): it carries the read's merge table entry, if it got one.
 
-With occ the items held at the start of the cycle, pop equal to 1 when occ is above zero, m the markers and n the hits entering in the cycle, the hits enter only if ``occ - pop + m + n <= 30``. Otherwise all n hits of that seed are dropped. Markers are never dropped: the two slots that hits may not use always leave room for them, because markers of different reads enter at least six cycles apart.
+With occ the items held at the start of the cycle, pop equal to 1 when occ is above zero, m the markers and n the hits entering in the cycle, the hits enter only if ``occ - pop + m + n <= 30``. Otherwise all n hits of that seed are dropped. Markers are never dropped. The two slots that hits may not use always leave room for them, because markers of different reads enter at least five cycles apart. The closest case is an end marker that enters with the next read's start event, five events before that read's start marker enters with its first seed.
 
 The items of every mapped read reach the chainer in read order. Each read's items are numbered by a 4-bit read order, counted modulo 16, that increases by one for every mapped read.
 
@@ -151,7 +151,7 @@ The sorter holds up to 16 items and orders them by the key (read order, kind, st
 
 Each cycle, if the sorter holds 16 items or holds an end marker, it first gives its smallest item to the chainer. It then takes the queue's item of that cycle, if any. It never refuses an item.
 
-Within one group the anchors leave by query index, so a predecessor with a smaller query index reaches the chainer first whatever the sign of its gap. A pair whose anchors lie in different groups chains only if the later anchor has the larger diagonal.
+Within one group the anchors leave by query index, so a predecessor with a smaller query index reaches the chainer first whatever the sign of its gap. Across groups the sort usually brings the anchor with the larger diagonal later, but a full sorter can emit an anchor of a higher group before a later anchor of a lower group arrives. The chainer's pair conditions alone decide whether a pair counts.
 
 Chainer
 -------
@@ -186,31 +186,31 @@ The read's local result is the anchor with the highest f, the earliest in chaine
 Merge link
 ----------
 
-Each record carries a read tag, a score, a strand and a position. The row carries exactly one record for each read that the row head mapped, in read order, and no instance drops, adds or reorders one. Read tags of the reads in flight along a row must differ.
+Each record carries a read tag, a score, a strand and a position. The row carries exactly one record for each read that the row head mapped, in read order, and no instance drops, adds or reorders one. Read tags of the reads in flight along a row must differ. A tag may be used again once its read's record has left the east end of the row, even while some instance still holds an entry with that tag whose record never came.
 
 Credits
-  The sender holds a credit counter that is 4 after reset. It sends a record only while the counter is above zero, and the counter falls by one for each record sent and rises by one for each cycle with the credit input high. ``mg_in_credit`` is high for one cycle for each west buffer entry that is freed, and never in reset.
+  The sender holds a credit counter that is 4 after reset. It sends a record only while the counter is above zero, and the counter falls by one for each record sent and rises by one for each cycle with the credit input high. A credit that arrives on ``mg_out_credit`` in cycle t can carry a record that leaves in cycle t+2. ``mg_in_credit`` is high for one cycle for each west buffer entry that is freed, in the cycle in which the record that held the entry leaves on ``mg_out_*``, and never in reset.
 
 Hop latency
-  A record offered on the west port in cycle t leaves on the east port in cycle t+3 at the earliest. It leaves exactly then when the west buffer holds no older record, its merge table entry (if any) is filled, and a credit is held.
+  A record offered on the west port in cycle t leaves on the east port in cycle t+3 at the earliest. It leaves exactly then when the west buffer holds no older record, its merge table entry (if any) is filled, and a credit is held. A record that has to wait leaves at most two cycles after the last of these three conditions comes to hold, where a credit counts from the cycle in which it arrives.
 
 Merge table
-  The table holds 32 entries in read order. At the event that closes every mapped read, an entry is reserved with the read's tag, unless the table is full, in which case the read gets no entry and its local result is discarded. The reservation is made within 6 cycles of the event's arrival at the west port. The entry is filled when the chainer's result comes back.
+  The table holds 32 entries in read order. At the event that closes every mapped read, an entry is reserved with the read's tag, unless the table is full, in which case the read gets no entry and its local result is discarded. The reservation is made within 6 cycles of the event's arrival at the west port. The entry is filled when the chainer's result comes back. The entries that a record frees, at a merge or as the row head's own record, can be reserved again from the cycle in which that record leaves on ``mg_out_*``. With the table full, a read whose closing event arrives in the six cycles before that cycle may or may not get an entry.
 
-  A west record for a read must arrive at least 12 cycles after the event that closed the read arrived at the same instance's west port. The row guarantees this: events and records both take three cycles an instance, and the head's own result takes more than 12 cycles.
+  A west record for a read must arrive at least 12 cycles after the event that closed the read arrived at the same instance's west port. The row guarantees this. The head's record leaves at least 15 cycles after the closing event reached the head, and the event reaches the next instance three cycles later, so the record arrives there at least 12 cycles after the event. Further east, events take three cycles an instance and records at least three.
 
 Ordinary instance (row head bit clear)
   West records enter a four-entry buffer. For the record at the head of the buffer, the table is searched by tag:
 
-  * If an entry with the tag is filled, the two are merged: the higher score wins, the west record on a tie, and the record keeps its tag. The entry and every older entry are freed.
-  * If the entry is still waiting for its result, the record waits at the head of the buffer.
+  * If the newest entry with the tag is filled, the two are merged: the higher score wins, the west record on a tie, and the record keeps its tag. That entry and every older entry are freed, including an older entry with the same tag whose record never came.
+  * If that entry is still waiting for its result, the record waits at the head of the buffer for that result, even when an older entry with the tag is filled.
   * If no entry has the tag, the record passes unchanged.
 
 Row head (row head bit set)
-  The head sends its own filled entries east in read order, each as soon as it and every older entry have been sent, and frees them. It ignores ``mg_in_valid`` and returns no credits. The row head bit may be changed only while the table is empty and no record is in flight.
+  The head sends its own filled entries east in read order, each as soon as it and every older entry have been sent, and frees them. It ignores ``mg_in_valid`` and returns no credits. The row head bit may be changed only while the table is empty and no record is in flight. A change of the bit acts on records offered from the second cycle after its data word, and a record offered earlier counts as in flight.
 
 Flush
-  A flush packet frees every entry of the table. It is legal only after the traffic has drained, that is, when every mapped read's result has been filled and no record is in flight. It releases entries whose records will never arrive, for example after the link contract below was broken.
+  A flush packet frees every entry of the table. It is legal only after the traffic has drained, that is, when every mapped read's result has been filled and no record is in flight. It releases entries whose records will never arrive, for example after the link contract below was broken. A read that closes after the flush header keeps the entry that it reserves.
 
 Link contract
   The table never fills while the east end of the row returns each credit within 16 cycles of the record that used it, reads that are mapped last at least six cycles each, and the row's instances all run with the same configuration of reads. The design plan derives the bound (Merge table bound).
@@ -224,6 +224,6 @@ The slice is in reset at a rising edge when ``rst_n`` was sampled low at the edg
 
 * The minimum reset is two cycles with ``rst_n`` low at the pin. The testbench applies exactly that.
 * In the first cycle after ``rst_n`` is first sampled low, the outputs still show their earlier state. From the second cycle on, ``ev_out_valid``, ``mg_out_valid`` and ``mg_in_credit`` are low, and no event or record is accepted.
-* An event or a record offered in the first cycle with ``rst_n`` high at the pin is ignored. The second cycle with ``rst_n`` high is the first accepting cycle.
+* An event or a record offered in the first cycle with ``rst_n`` high at the pin is ignored, and such an event is not forwarded. The second cycle with ``rst_n`` high is the first accepting cycle.
 
-A read cut by reset is lost, and level events up to the next start event are only forwarded. A configuration word that arrives in the last eight cycles before ``rst_n`` goes low may or may not complete its RAM write. The chip resets a row as a whole on one net released in one cycle, so both ends of every link restart together with a credit counter of 4. A reset of one instance alone loses the records and credits held at its links, so its neighbours must be reset with it.
+A read cut by reset is lost, and level events up to the next start event are only forwarded. A configuration word that arrives in the cycle in which ``rst_n`` first goes low, or in the eight cycles before it, may or may not complete its RAM write. The chip resets a row as a whole on one net released in one cycle, so both ends of every link restart together with a credit counter of 4. A reset of one instance alone loses the records and credits held at its links, so its neighbours must be reset with it.
