@@ -31,7 +31,7 @@ Index banks
   Each of the four banks has a 256x32 bucket RAM (``fakeram7_256x32``) and a 256x128 position RAM (``fakeram_256x128``). A bucket names a first lane and a count within one position row, and lanes past lane 3 are ignored. Every event owns one bucket slot and, a cycle later, one position slot in every bank, whether it carries a lookup, a configuration write or nothing. Reads and writes therefore never meet on a RAM port, and the lookup order equals the event order.
 
 Anchor queue
-  32 entries. It pops one item a cycle and then takes a seed's start marker, hits and end marker together. Hits enter only while the occupancy after the pop plus everything entering stays at 30 or below. The two slots that hits cannot use are kept for markers, which are never dropped, because markers of different reads enter at least six cycles apart.
+  32 entries. It pops one item a cycle and then takes a seed's start marker, hits and end marker together. Hits enter only while the occupancy after the pop plus everything entering stays at 30 or below. The two slots that hits cannot use are kept for markers, which are never dropped, because markers of different reads enter at least five cycles apart.
 
 Diagonal sorter
   A 16-entry insertion buffer keyed by (read order, kind, strand, diagonal group, query index), with the diagonal group ``(position - query index) >> 8``. It emits its smallest item in every cycle in which it is full or holds an end marker, and then takes the queue's item. Equal keys leave in arrival order. Grouping diagonals by 256, rather than sorting by the exact diagonal, lets a predecessor with dx > dy reach the chainer before its successor, which the exact key would prevent.
