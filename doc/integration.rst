@@ -33,7 +33,7 @@ The two SDC files are written back from the timer after the mode's constraints a
 Timing models
 ~~~~~~~~~~~~~
 
-Each model is written in a session that loads only its own corner, from the functional constraints with the input driving cells left out. A driving cell on ``clk`` would otherwise be counted into every arc, and the chip counts its own tree in front of the pin. The SRAMs have only a typical view, which serves every corner with a 10% derate each way, so every arc that passes through an SRAM is an estimate at SS and FF.
+Each model is written in a session that loads only its own corner, from the functional constraints with the input driving cells left out. A driving cell on ``clk`` would otherwise be counted into every arc, and the chip counts its own tree in front of the pin. The SRAMs have only a typical view, which serves every corner (SRAMs below), so every arc that passes through an SRAM is an estimate at SS and FF.
 
 The models carry setup and hold of each input to ``clk``, the delay from ``clk`` to each output (early and late), the minimum period and pulse width, and the clock insertion at the pin (``min_clock_tree_path`` and ``max_clock_tree_path``) for balancing the chip's tree. Note the following when timing the chip with them:
 
@@ -174,7 +174,7 @@ There are eight chains between ``scan_in`` and ``scan_out``, stitched by placeme
 SRAMs
 -----
 
-The eight SRAMs are the kit's example macros (``fakeram_256x128`` for the position RAMs and ``fakeram7_256x32`` for the bucket RAMs). They have a typical Liberty view only, a LEF abstract and no layout. Every figure that passes through them is therefore an estimate: their clock-to-output (218 ps typical) and setup are taken with a 10% derate each way at SS and FF, their power is only what the view states, and the IR drop counts 2 mW for each. In the GDS they are black boxes, and the DRC and the layout-against-netlist check take them as their LEF pins. The chip must replace them with real memories of the same pins and size, and time the RAM paths again with the real views.
+The eight SRAMs are the kit's example macros (``fakeram_256x128`` for the position RAMs and ``fakeram7_256x32`` for the bucket RAMs). They have a typical Liberty view only, a LEF abstract and no layout. Every figure that passes through them is therefore an estimate. The constraints of both modes and both grades derate their cell delays, such as the clock-to-output of 218 ps typical, by 10% each way (``set_timing_derate -cell_delay``). Their setup and hold checks are not derated and are timed at the typical view's values in every corner. Their power is only what the view states, and the IR drop counts 2 mW for each. In the GDS they are black boxes, and the DRC and the layout-against-netlist check take them as their LEF pins. The chip must replace them with real memories of the same pins and size, and time the RAM paths again with the real views.
 
 Speed grade at 1 GHz
 --------------------
