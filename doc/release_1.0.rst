@@ -50,7 +50,7 @@ The GDS was drawn once with the abstract over it (``make gds-picture``, ``runs/0
 Estimates
 ---------
 
-The SRAMs are the kit's example macros with a typical view only. Their timing is taken with a 10% derate each way at SS and FF, their power is what the view states (36.4 mW of the 45.8 mW on the workload), and the IR drop counts 2 mW for each. The DRC deck ran on 66 of the die's 330 windows in each of five draws, which all passed (the release run and seeds 2 to 5). Power comes from the workload run without cell delays, so glitch power is left out.
+The SRAMs are the kit's example macros with a typical view only. Their delays take a 10% derate each way, and their setup and hold checks are timed at the typical view's values without one. Their power is what the view states (36.4 mW of the 45.8 mW on the workload), and the IR drop counts 2 mW for each. The DRC deck ran on 66 of the die's 330 windows in each of five draws, which all passed (the release run and seeds 2 to 5). Power comes from the workload run without cell delays, so glitch power is left out.
 
 Open items and known weaknesses
 -------------------------------

@@ -75,7 +75,7 @@ Power on the workload is 45.9 mW (36.4 mW of it in the SRAMs' view), with no tar
 Estimates
 ---------
 
-The SRAMs are the kit's example macros with a typical view only. Their timing is taken with a 10% derate each way at SS and FF, their power is what the view states, and the IR drop counts 2 mW for each. The DRC deck ran on 66 of the die's 330 windows in each draw, and five draws passed on the run 10 layout (sign-off's own and seeds 2 to 5). Power comes from the workload run without cell delays, so glitch power is left out.
+The SRAMs are the kit's example macros with a typical view only. Their delays take a 10% derate each way, and their setup and hold checks are timed at the typical view's values without one. Their power is what the view states, and the IR drop counts 2 mW for each. The DRC deck ran on 66 of the die's 330 windows in each draw, and five draws passed on the run 10 layout (sign-off's own and seeds 2 to 5). Power comes from the workload run without cell delays, so glitch power is left out.
 
 Open items and known weaknesses
 -------------------------------

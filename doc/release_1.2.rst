@@ -70,7 +70,7 @@ Release 1.1's layout timed at 1.000 ns failed 63 endpoints by up to 35.3 ps (run
 Estimates
 ---------
 
-As for 1.1: the SRAMs have a typical view only, taken with a 10% derate at SS and FF; their power is what the view states, and the IR drop counts 2.22 mW each at 1 GHz. The DRC deck runs on 66 of the die's 330 windows in each draw. Power comes from the workload run without cell delays.
+As for 1.1, the SRAMs have a typical view only. Their delays take a 10% derate each way, and their setup and hold checks are timed at the typical view's values without one. Their power is what the view states, and the IR drop counts 2.22 mW each at 1 GHz. The DRC deck runs on 66 of the die's 330 windows in each draw. Power comes from the workload run without cell delays.
 
 Open items and known weaknesses
 -------------------------------
