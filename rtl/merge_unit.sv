@@ -112,7 +112,15 @@ module merge_unit
   // an entry is reserved at least six cycles before its west record arrives
   // and stays until that record leaves or a flush, so only its filling can
   // change while the record waits, and the buffer watches for that.
+
+  // Two entries can hold one tag when a read's record never came and its tag
+  // returned with a later read. The record meets the newest of them, its own
+  // read's. Hits below the oldest pointer are newer than those at or above.
   logic [MERGE_ENTRIES-1:0] tag_hit;
+  logic [MERGE_ENTRIES-1:0] from_oldest;
+  logic [MERGE_ENTRIES-1:0] wrapped_hit;
+  logic [MERGE_ENTRIES-1:0] newer_hits;
+  logic [MERGE_ENTRIES-1:0] newest_hit;
   logic                     found;
   logic                     found_filled;
   logic                     found_filling;
@@ -123,11 +131,25 @@ module merge_unit
   buffered_t                arriving;
 
   always_comb begin
+    for (int j = 0; j < MERGE_ENTRIES; j++) begin
+      tag_hit[j] = used[j] && entry_tag[j] == west_record.tag;
+      from_oldest[j] = ENTRY_BITS'(j) >= oldest_pointer;
+    end
+    wrapped_hit = tag_hit & ~from_oldest;
+    newer_hits = (|wrapped_hit) ? wrapped_hit : tag_hit;
+    for (int j = 0; j < MERGE_ENTRIES; j++) begin
+      newest_hit[j] = newer_hits[j];
+      for (int k = j + 1; k < MERGE_ENTRIES; k++) begin
+        newest_hit[j] = newest_hit[j] & !newer_hits[k];
+      end
+    end
+  end
+
+  always_comb begin
     found_entry = '0;
     table_result = '0;
     for (int j = 0; j < MERGE_ENTRIES; j++) begin
-      tag_hit[j] = used[j] && entry_tag[j] == west_record.tag;
-      if (tag_hit[j]) begin
+      if (newest_hit[j]) begin
         found_entry = found_entry | ENTRY_BITS'(j);
         table_result = table_result | entry_result[j];
       end
@@ -135,8 +157,8 @@ module merge_unit
   end
 
   assign found = |tag_hit;
-  assign found_filled = |(tag_hit & filled);
-  assign found_filling = |(tag_hit & fill_hit);
+  assign found_filled = |(newest_hit & filled);
+  assign found_filling = |(newest_hit & fill_hit);
   assign local_result = found_filling ? result_in : table_result;
   assign local_wins = (found_filled | found_filling) && local_result.score > west_record.score;
 
