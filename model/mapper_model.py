@@ -529,9 +529,11 @@ class Slice:
                     self.stats["east_credit_waits"] += 1
         elif self.west_buffer:
             record = self.west_buffer[0]
-            match = next((entry for entry in self.table if entry.tag == record.tag), None)
+            match = self.table_entry(record.tag)
             if match is not None and not match.filled:
                 self.stats["west_waits_for_result"] += 1
+                if any(entry.filled and entry.tag == record.tag for entry in self.table):
+                    self.stats["west_waits_past_stale"] += 1
             elif not self.east_credit:
                 self.stats["east_credit_waits"] += 1
             else:
@@ -547,6 +549,11 @@ class Slice:
         if record is not None:
             self.west_arrivals[cycle + 1].append(record)
 
+    def table_entry(self, tag):
+        # An entry whose record never came keeps its tag until a newer merge frees it,
+        # so a tag can name two entries. The record meets the newest, its own read's.
+        return next((entry for entry in reversed(self.table) if entry.tag == tag), None)
+
     def merge(self, west_record, match):
         local = match.record
         while True:
@@ -554,6 +561,8 @@ class Slice:
             if entry is match:
                 break
             self.stats["entries_freed_older"] += 1
+            if entry.tag == match.tag:
+                self.stats["stale_entries_freed"] += 1
         self.stats["merged"] += 1
         if local.score > west_record.score:
             self.stats["merge_local_wins"] += 1

@@ -186,3 +186,39 @@ def test_listed_credits_return_one_a_cycle():
         unit.send(cycle, model.Record(cycle, 0, 0, 0))
     assert sorted(unit.east_returns) == [23, 24, 25, 26]
     assert all(count == 1 for count in unit.east_returns.values())
+
+
+# merge table
+
+def ordinary_slice(*entries):
+    unit = blank_slice()
+    unit.control = model.CONTROL_ENABLE
+    unit.table.extend(entries)
+    return unit
+
+
+def test_merge_meets_newest_entry_of_a_tag():
+    stale = model.Entry(0x5446F, True, model.Record(0x5446F, 428, 0, 948))
+    own = model.Entry(0x5446F, True, model.Record(0x5446F, 420, 1, 53566762))
+    later = model.Entry(0x0A4D6)
+    unit = ordinary_slice(stale, own, later)
+    unit.west_buffer.append(model.Record(0x5446F, 325, 0, 52823614))
+    unit.merge_cycle(0, model.WestNeighbour([]))
+    assert [record for _, record in unit.sent] == [model.Record(0x5446F, 420, 1, 53566762)]
+    assert list(unit.table) == [later]
+    assert unit.stats["stale_entries_freed"] == 1
+
+
+def test_merge_waits_for_newest_entry_past_a_filled_one():
+    stale = model.Entry(0x7E835, True, model.Record(0x7E835, 719, 0, 134216842))
+    own = model.Entry(0x7E835)
+    unit = ordinary_slice(stale, own)
+    unit.west_buffer.append(model.Record(0x7E835, 678, 0, 77))
+    west = model.WestNeighbour([])
+    unit.merge_cycle(0, west)
+    assert not unit.sent and unit.stats["west_waits_past_stale"] == 1
+    reservation = model.Reservation(0x7E835, own, granted=True)
+    unit.fills[1].append((reservation, model.Record(0x7E835, 799, 1, 24650572)))
+    unit.merge_cycle(1, west)
+    assert [record for _, record in unit.sent] == [model.Record(0x7E835, 799, 1, 24650572)]
+    assert not unit.table
