@@ -79,9 +79,10 @@ class Case:
     # traffic
 
     def read(self, length, hits=None, fixed=None, levels=None, filler=None, filler_span=(0, 0),
-             end=True, inserts=None):
-        tag = self.next_tag
-        self.next_tag += 1
+             end=True, inserts=None, tag=None):
+        if tag is None:
+            tag = self.next_tag
+            self.next_tag += 1
         read = Read(self, tag, length, hits or {}, fixed or {}, levels or {}, filler, filler_span,
                     end, inserts or {})
         self.reads.append(read)
@@ -148,7 +149,7 @@ class Case:
             bad = self.index_conflicts()
             if not bad:
                 return
-            for read in sorted(bad, key=lambda read: read.tag):
+            for read in sorted(bad, key=lambda read: (read.tag, self.reads.index(read))):
                 if not read.rollable():
                     raise RuntimeError(f"{self.name}: read {read.tag:05x} cannot be rerolled")
                 read.roll()
@@ -411,6 +412,49 @@ class Tracing(model.Slice):
                 sums[distance] = score + term
         super().chain(cycle, item)
         self.trace.setdefault(self.tags[item.seq], []).append((newest, sums, self.chainer.window[0][1]))
+
+
+class MergeTrace(model.Slice):
+    """Ring index, reservation, fill and merge of every table entry, in reservation order."""
+
+    entries = []
+
+    def __init__(self, *args):
+        super().__init__(*args)
+        self.reserved = 0
+        self.cycle = 0
+        self.by_entry = {}
+
+    def merge_cycle(self, cycle, west):
+        self.cycle = cycle
+        reserving = list(self.reservations.get(cycle, []))
+        filling = list(self.fills.get(cycle, []))
+        super().merge_cycle(cycle, west)
+        for reservation, result in filling:
+            if reservation.entry in self.by_entry:
+                self.by_entry[reservation.entry].update(filled=cycle, result=result)
+        for reservation in reserving:
+            if reservation.granted:
+                info = {"tag": reservation.tag, "index": self.reserved % model.MERGE_ENTRIES,
+                        "reserved": cycle, "occupancy": len(self.table)}
+                self.reserved += 1
+                self.by_entry[reservation.entry] = info
+                self.entries.append(info)
+
+    def merge(self, west_record, match):
+        self.by_entry[match].update(merged=self.cycle, west=west_record)
+        return super().merge(west_record, match)
+
+
+def merge_traced(case):
+    MergeTrace.entries = []
+    result = case.run(slice_class=MergeTrace)
+    return result, MergeTrace.entries
+
+
+class OldestEntry(model.Slice):
+    def table_entry(self, tag):
+        return next((entry for entry in self.table if entry.tag == tag), None)
 
 
 def traced(case):
@@ -1214,6 +1258,60 @@ def make_merge(window):
     tail = [case.read(10, {q: [(0, 0x86000 + 0x100 * n + q)] for q in range(5, 10)}) for n in range(4)]
     case.idle(400)
 
+    # Reads whose west records never come, each followed by a read with the same tag. The
+    # entries of a pair are placed so that the OR of their ring indices names neither of
+    # them, or the pair straddles the wrap from entry 31 to entry 0.
+    def diagonal(base, count, strand=0):
+        return {q: [(strand, base + q)] for q in range(5, 5 + 2 * count, 2)}
+
+    fillers = []
+
+    def filler(count):
+        for _ in range(count):
+            fillers.append(case.read(14, diagonal(0x3000000 + 0x1000 * len(fillers), 4)))
+
+    # both results filled, and the stale one scores highest (entries 10 and 11)
+    early_stale = case.read(22, diagonal(0x1230000, 8, strand=1))
+    case.idle(40)
+    early_own = case.read(16, diagonal(0x0450000, 5), tag=early_stale.tag)
+    case.idle(80)
+
+    # the newer read's record arrives before its result, while the stale entry is filled (12 and 13)
+    late_stale = case.read(18, diagonal(0x2460000, 6))
+    case.idle(40)
+    late_own = case.read(40, {**diagonal(0x4710000, 8),
+                              **{q: [(0, 0x4720000 + 0x400 * n + q) for n in range(4)] for q in range(22, 40)}},
+                         tag=late_stale.tag)
+    case.idle(120)
+
+    # a later read reserved before the merge sits at the OR of the indices (17, 18, then 19)
+    filler(3)
+    span_stale = case.read(14, diagonal(0x5010000, 4))
+    case.idle(30)
+    span_own = case.read(14, diagonal(0x5020000, 4), tag=span_stale.tag)
+    case.idle(12)
+    spared = case.read(14, diagonal(0x5030000, 4))
+    case.idle(100)
+
+    # the next read takes the OR of the indices after the merge, the one after it before
+    # that read's own merge (21, 22, then 23 and 24)
+    filler(1)
+    pointer_stale = case.read(14, diagonal(0x6010000, 4))
+    case.idle(30)
+    pointer_own = case.read(14, diagonal(0x6020000, 4), tag=pointer_stale.tag)
+    case.idle(60)
+    following = case.read(14, diagonal(0x6030000, 4))
+    case.idle(12)
+    guarded = case.read(14, diagonal(0x6040000, 4))
+    case.idle(100)
+
+    # across the wrap (31 and 0)
+    filler(6)
+    wrap_stale = case.read(22, diagonal(0x7120000, 8, strand=1))
+    case.idle(40)
+    wrap_own = case.read(16, diagonal(0x0840000, 5), tag=wrap_stale.tag)
+    case.idle(100)
+
     case.build()
     local = case.run().local
     case.west_after(waiting, 12, local[waiting.tag].score - 8, 1, 0x1234)
@@ -1225,8 +1323,25 @@ def make_merge(window):
     case.west_after(unmapped, 322, 400, 0, 0x6789, tag=UNUSED_TAG)
     for n, read in enumerate(tail):
         case.west_after(read, 12 + n, local[read.tag].score + (8 if n % 2 else -8), n % 2, 0x7000 + n)
+
+    def filler_records(reads):
+        for read in reads:
+            n = fillers.index(read)
+            case.west_after(read, 12, local[read.tag].score + (8 if n % 2 else -8), n % 2, 0x7100 + n)
+
+    case.west_after(early_own, 60, local[early_own.tag].score - 8, 0, 0x2626)
+    case.west_after(late_own, 14, local[late_own.tag].score // 2, 0, 0x2727)
+    filler_records(fillers[:3])
+    case.west_after(spared, 16, 0x200, 1, 0x2828, tag=span_own.tag)
+    case.west_after(spared, 40, local[spared.tag].score - 8, 1, 0x2929)
+    filler_records(fillers[3:4])
+    case.west_after(pointer_own, 40, 0x200, 1, 0x2A2A)
+    case.west_after(guarded, 16, local[following.tag].score - 8, 1, 0x2B2B, tag=following.tag)
+    case.west_after(guarded, 40, local[guarded.tag].score - 8, 1, 0x2C2C)
+    filler_records(fillers[4:])
+    case.west_after(wrap_own, 60, local[wrap_own.tag].score - 8, 0, 0x2D2D)
     case.build()
-    result = case.run()
+    result, entries = merge_traced(case)
     check_common(case, result)
     require(result.stats["west_waits_for_result"] > 0, "merge: no west record waited")
     require(result.stats["merge_local_wins"] > 0 and result.stats["merge_west_wins"] > 0, "merge: winners")
@@ -1234,6 +1349,59 @@ def make_merge(window):
     require(result.stats["entries_freed_older"] > 0, "merge: no older entry freed")
     require(result.stats["passed"] == 2, "merge: records without an entry")
     require(len(result.records) == len(case.west_records), "merge: record count")
+
+    # stale tags
+    mapped = [read for read in case.reads if read is not unmapped]
+    require(len(entries) == len(mapped), "merge: a read without its entry")
+    entry = dict(zip(mapped, entries))
+    offered = {record.tag: cycle for cycle, record in result.segments[0]["offered"]}
+    sent = {record.tag: record for _, record in result.records}
+    pairs = [(early_stale, early_own), (late_stale, late_own), (span_stale, span_own),
+             (pointer_stale, pointer_own), (wrap_stale, wrap_own)]
+    require(entry[early_stale]["occupancy"] == 1, "merge: table not empty before the stale tags")
+    require(result.stats["stale_entries_freed"] == len(pairs), "merge: stale entries freed")
+    for stale, own in pairs:
+        require("merged" not in entry[stale] and "merged" in entry[own], f"merge: pair {own.tag:05x}")
+        require(entry[stale]["result"] != entry[own]["result"], f"merge: pair {own.tag:05x} results equal")
+        require(entry[stale]["filled"] + 20 <= offered[own.tag], f"merge: pair {own.tag:05x} stale entry filled late")
+        if own is not late_own:
+            require(entry[own]["filled"] + 20 <= offered[own.tag], f"merge: pair {own.tag:05x} filled late")
+    for stale, own in pairs[:2]:
+        both = entry[stale]["index"] | entry[own]["index"]
+        require(both == entry[own]["index"], f"merge: pair {own.tag:05x} has an OR of indices past its own")
+
+    def mixture(first, second):
+        return Record(first.tag, first.score | second.score, first.strand | second.strand, first.pos | second.pos)
+
+    def merged_with_own(read):
+        return sent[read.tag] == entry[read]["result"] and entry[read]["result"].score > entry[read]["west"].score
+
+    for stale, own in (pairs[0], pairs[4]):
+        require(entry[stale]["result"].score > entry[own]["result"].score, f"merge: pair {own.tag:05x} scores")
+        require(mixture(entry[stale]["result"], entry[own]["result"]) != entry[own]["result"],
+                f"merge: pair {own.tag:05x} mixture equals the result")
+        require(merged_with_own(own), f"merge: pair {own.tag:05x} record")
+    require(entry[wrap_stale]["index"] == 31 and entry[wrap_own]["index"] == 0, "merge: pair not across the wrap")
+
+    require(entry[late_own]["filled"] >= offered[late_own.tag] + 20, "merge: own result not late")
+    require(entry[late_stale]["result"].score > entry[late_own]["west"].score, "merge: stale result loses")
+    require(result.stats["west_waits_past_stale"] > 0, "merge: no wait past a filled stale entry")
+    require(merged_with_own(late_own), "merge: late record")
+
+    both = entry[span_stale]["index"] | entry[span_own]["index"]
+    require(entry[spared]["index"] == both != entry[span_own]["index"], "merge: spared entry not at the OR")
+    require(entry[spared]["reserved"] + 8 <= entry[span_own]["merged"], "merge: spared entry reserved late")
+    require(offered[spared.tag] >= entry[span_own]["merged"] + 8, "merge: spared record early")
+    require(merged_with_own(spared), "merge: spared record")
+
+    both = entry[pointer_stale]["index"] | entry[pointer_own]["index"]
+    require(entry[following]["index"] == both != entry[pointer_own]["index"], "merge: following entry not at the OR")
+    require(entry[guarded]["index"] == both + 1, "merge: guarded entry")
+    require(entry[following]["reserved"] >= entry[pointer_own]["merged"] + 8, "merge: following entry reserved early")
+    require(entry[guarded]["reserved"] + 8 <= entry[following]["merged"], "merge: guarded entry reserved late")
+    require(offered[guarded.tag] >= entry[following]["merged"] + 8, "merge: guarded record early")
+    require(merged_with_own(guarded), "merge: guarded record")
+    require(differs(case, result, slice_class=OldestEntry), "merge: newest entry rule not observable")
     case.finish(result)
     return case, result
 
