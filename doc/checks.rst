@@ -1,7 +1,7 @@
 The project's own checks
 ========================
 
-Sign-off judges function, logic, timing, layout and the decks. The checks below cover what it does not measure, and each was run once on a deliberately bad input, in a scratch copy, to see it fail. Twenty-four bad inputs are kept in ``tests/faults/`` (marked in the table). Sign-off's ``faults`` check plants twenty-one of them on every whole run of the 900 MHz grade and requires the check to pass without the fault and fail with it. The 1 GHz grade's configuration plants the thirteen that damage a built file again on the grade's own layout (those that patch the RTL or the bench are the same for both grades and stand in the 900 MHz configuration); its utilization fault grows the die by four steps (53.78%), since three steps leave the grade, with 200 um2 more cells, at 54.32%. The SPEF fault needs a finished sign-off report, so it was planted by hand, and so were the two metal-only change scripts that need a change's whole flow before their check. The others were run by hand once and are not kept.
+Sign-off judges function, logic, timing, layout and the decks. The checks below cover what it does not measure, and each was run once on a deliberately bad input, in a scratch copy, to see it fail. Twenty-five bad inputs are kept in ``tests/faults/`` (marked in the table). Sign-off's ``faults`` check plants twenty of them on every whole run of the 900 MHz grade and requires the check to pass without the fault and fail with it. The 1 GHz grade's configuration plants the thirteen that damage a built file again on the grade's own layout (those that patch the RTL or the bench are the same for both grades and stand in the 900 MHz configuration); its utilization fault grows the die by four steps (53.78%), since three steps leave the grade, with 200 um2 more cells, at 54.32%. The SPEF fault needs a finished sign-off report, so it was planted by hand. The metal-only change flow starts from release 1.2's final layouts, so its checks and their four kept faults ran at commit bfd730c (release 1.3): the start and spare faults under sign-off (run 18), the two change scripts that need a change's whole flow by hand. The others were run by hand once and are not kept.
 
 =============================================  ============================================  ====================================================================
 Check                                          Holds                                         Seen to fail on
@@ -9,7 +9,8 @@ Check                                          Holds                            
 Bench (``tb/``)                                event latency of exactly three cycles,        a stand-in with a four-cycle event path, one flipped event bit, one
                                                every record, credits, reset rules            flipped score bit, a send without credit, an extra credit pulse,
                                                                                              event outputs left on in reset, and the first accepting cycle ignored;
-                                                                                             an east end that returns one credit too many (credits run, kept)
+                                                                                             an east end that returns one credit too many (credits run, kept), a
+                                                                                             tag search that ORs every entry with the record's tag (merge run, kept)
 Unit simulation (``make unit-log2``)           ``log2_gap`` equal to the model's log term    the threshold of coarse code 6 one bit too high (kept)
                                                over all 65,536 gaps
 Mutant proof (``make proof-window-reset``)     the chainer without its window reset equals   the inverted window reset (``make proof-window-reset-bad``, a real

@@ -45,13 +45,6 @@ step "equivalence of the placed netlist" make equiv
 step "early sign-off on the placed layout" \
   signoff run signoff/mapper_slice.toml --early build/mapper_slice/3_place.def
 
-# Each metal-only change's gate-level script, as a dry run on the placed
-# layout, so that a renamed register shows here.
-for change in eco/*/change.tcl; do
-  name=$(basename "$(dirname "$change")")
-  step "metal-only change $name, dry run on the placed layout" make eco-change-dry ECO="$name"
-done
-
 if ((failed)); then
   printf 'failed: %s\n' "${failures[@]}"
 fi

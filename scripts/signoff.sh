@@ -2,8 +2,7 @@
 # Rebuilds the slice from committed files to GDS and the hand-off views, runs
 # the project's own checks and the whole sign-off, and writes the summary
 # that the README quotes. GRADE=1ghz (make signoff GRADE=1ghz) does the same
-# for the 1 GHz grade, in its own build folder. Then every metal-only change
-# of the grade in eco/ is rebuilt on the grade's layout and signed off.
+# for the 1 GHz grade, in its own build folder.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -55,15 +54,5 @@ flock build/.signoff.lock signoff run signoff/mapper_slice$suffix.toml ${SIGNOFF
 
 # needs the report of the run above
 check "hand-off netlist and SPEF timed flat against sign-off's slack" make check-spef
-
-# metal-only changes of the grade: those whose configuration includes its limits
-for config in eco/*/mapper_slice-eco-*.toml; do
-  [ -e "$config" ] || continue
-  grep -q "^include = \"signoff/mapper_slice$suffix.limits.toml\"" "$config" || continue
-  change=$(basename "$(dirname "$config")")
-  check "metal-only change $change: flow, equivalence, scan shift and timing" make eco-metal ECO="$change"
-  check "metal-only change $change: sign-off" \
-    bash -c "make eco-signoff ECO=$change SIGNOFF_ARGS='${SIGNOFF_ARGS:-}' && grep -q '^SIGNOFF PASS' build/mapper_slice${suffix}_eco_${change}_signoff.log"
-done
 
 python3 scripts/summary.py build/signoff/mapper_slice$suffix/report.json "$own" build/summary$suffix.rst

@@ -206,19 +206,8 @@ patch = "tests/faults/table_bound_lowered.patch"
 command = "make bench-run TEST=credits_contract"
 says = "merge table holds 9 entries, over the bound of 8"
 
-# Metal-only changes: a start that is not release 1.2's final layout stops the
-# flow, and so does a change that asks for more spares of a kind than lie
-# within reach
 [[fault]]
-name = "eco_start_changed"
-build = "python3 tests/faults/flip_byte.py build/mapper_slice/6_final.def"
-command = "rm -rf build/mapper_slice_eco_fault_start && make -o build/mapper_slice/6_final.def eco-start ECO=fault_start ECO_SOURCE=eco/strand_sense"
-says = "is not release 1.2's final layout"
-needs = ["build/mapper_slice/6_final.def"]
-
-[[fault]]
-name = "eco_spares_beyond_reach"
-build = "cp tests/faults/eco_spares_beyond_reach/change.tcl eco/strand_sense/change.tcl"
-command = "make -o build/mapper_slice/3_place.def eco-change-dry ECO=strand_sense ECO_DRY_DEF=build/mapper_slice/3_place.def"
-says = "no free ao22 spare within 30.0 um"
-needs = ["build/mapper_slice/3_place.def"]
+name = "merge_tag_search_or"
+patch = "tests/faults/merge_tag_search_or.patch"
+command = "make bench-run TEST=merge"
+says = "record 11 of segment 0: expected tag 1440b score 0080 strand 0 pos 045000d, seen tag 1440b score 00b0"
