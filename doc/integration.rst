@@ -211,7 +211,7 @@ The grade draws more power: the clock is 11% faster and SLVT takes 10.4% of cell
 Metal-only changes
 ------------------
 
-A functional fix after the base layers are made is built from the spare cells with new metal and via masks only. The block owner makes it with ``make eco-metal ECO=NAME`` (``GRADE=1ghz`` for the 1 GHz grade) from a folder ``eco/NAME/`` that holds the RTL patch, the model and case patch, the gate-level change script and its sign-off configuration, and ``make eco-signoff ECO=NAME`` signs it off. The Mapper slice design plan (Metal-only changes) gives the flow step by step. The flow starts only from the grade's released final layout, checked by its sha256, and fails if any cell is added, removed, moved or resized, or if any net outside the change differs.
+A functional fix after the base layers are made is built from the spare cells with new metal and via masks only. The block owner makes it with ``make eco-metal ECO=NAME`` (``GRADE=1ghz`` for the 1 GHz grade) from a folder ``eco/NAME/`` that holds the RTL patch, the model and case patch, the gate-level change script and its sign-off configuration, and ``make eco-signoff ECO=NAME`` signs it off. The Mapper slice design plan (Metal-only changes) gives the flow step by step. The flow starts only from a final layout that matches its sha256, and fails if any cell is added, removed, moved or resized, or if any net outside the change differs. The flow and its two trial changes start from release 1.2's layouts and run at commit bfd730c (tag ``v1.3``). A change on release 1.4 needs the start hashes (``eco/start.sha256``, ``eco/start_1ghz.sha256``) and the plan's slack table renewed for its layouts first, which has not been done.
 
 What the chip receives from a change:
 
@@ -225,9 +225,9 @@ Limits of what a change can do:
 - Reach: a spare must lie within 30 um (x plus y) of every pin that it connects. Groups stand 19 to 35 um apart, so a gate usually has one or two spares of its kind within reach.
 - No new pin, and no change to the outline, the pin order or the supply grid.
 - A spare flop has no reset and only a QN output, so a register with a reset takes a NOR2 as well, and a load enable takes an AO22. It joins a shortest scan chain, so the chains stay within one flop of each other.
-- Slack: a change in a unit may spend the unit's setup slack at SS less 10 ps, and every path that it reroutes must keep 10 ps of hold at FF. The plan's slack table gives the figures by unit at each grade. At 1 GHz the merge unit (60 ps) and the chainer (72 ps) have the least.
+- Slack: a change in a unit may spend the unit's setup slack at SS less 10 ps, and every path that it reroutes must keep 10 ps of hold at FF. The plan's slack table gives the figures by unit at each grade on release 1.2's layouts.
 
-Release 1.3 took two trial changes through the flow on the 900 MHz layout (runs 16 and 17). They are not for the chip: the released views of both grades are release 1.2's, and no spare is in either ledger.
+Two trial changes went through the flow on release 1.2's 900 MHz layout (runs 16 and 17). They are not for the chip, and no spare is in either ledger.
 
 Rebuilding
 ----------

@@ -46,7 +46,7 @@ Chainer
   The log term of the gap cost follows the leading-one position of g, a 17-entry table indexed by the four bits below it and a linear correction from the next eight bits, after the coarse table look-up of Evaluation of Functions on Microcomputers: exp(x), section 3C. For every power of two the result is exact, and elsewhere it is within 0.01 of log2(g). Only the two top fraction bits of the log reach the cost after halving and truncation, so the RTL reduces the table and its correction to three comparisons on the bits below the leading one, which gives the same cost as the table. The chain run covers every leading-one position and coarse code at every window distance through the whole slice, and a unit simulation (``make unit-log2``) compares ``log2_gap`` with the model's log term over all 65,536 gaps.
 
 Merge and configuration
-  The merge table holds 32 entries in read order. An entry is reserved with the read's tag at the event that closes a mapped read, filled when the chainer returns the result with the entry's index, and freed when the read's west record is merged (together with every older entry) or, at the row head, when the result is sent east. West records wait in a 4-entry buffer, and each freed buffer entry returns a credit.
+  The merge table holds 32 entries in read order. An entry is reserved with the read's tag at the event that closes a mapped read, filled when the chainer returns the result with the entry's index, and freed when the read's west record is merged (together with every older entry) or, at the row head, when the result is sent east. A west record meets the newest entry with its tag, because an older entry with the same tag can only be one whose record never came. West records wait in a 4-entry buffer, and each freed buffer entry returns a credit.
 
 Pipeline
 --------
@@ -74,7 +74,7 @@ The local result of a read is ready at most 64 cycles after its closing event re
 
 A record then moves east at three cycles an instance, exactly like the events, so its lag behind the closing event does not grow with the instance index. It grows only when the record waits for a local result, and every instance has its result within the same 64 cycles, so the lag stays at 67 cycles. A credit stall at the east end of the row holds the records of every instance at once, so it adds once and not once for each instance. The east end returns a credit within 16 cycles, and the credit takes about 3 cycles to reach the sender, so a record waits at most about 19 cycles for a credit. With 3 cycles to merge and send, an entry at instance 15 lives at most about 67 + 19 + 3 = 89 cycles.
 
-Mapped reads close at least six cycles apart, so at most floor(89 / 6) + 1 = 15 entries are live when the next read closes and needs its own, that is 16 entries at the bound. A 16-entry table would be exactly full there, with no margin for the pipeline estimates above or for records bunched behind a slow result. With 32 entries there are 16 to spare, which covers an entry lifetime of up to about 190 cycles. The case generator requires that the model's table never fills in any case, and an assertion in the merge unit stops any bench run in which the RTL's table fills. The credits_contract run holds the table to 16 entries while its east end keeps the contract and still drains the slice's credits. The generator checks the model's table for it, and a checker bound into the merge unit checks the RTL's. A filled table would also show as a missing record wherever the lost local result would have won the merge.
+Mapped reads close at least five cycles apart. A gap of five comes only when a read closed by the next read's start event is followed by that read's own end event, and the gap after that end event is at least six, so two gaps of five never follow each other. Any 89 cycles therefore hold at most 16 closes (for example at cycles 0, 5, 11, 17 and on every six cycles to 89), so at most 16 entries are live when the next read closes and needs its own, that is 17 entries at the bound. A 17-entry table would be exactly full there, with no margin for the pipeline estimates above or for records bunched behind a slow result. With 32 entries there are 15 to spare, which covers an entry lifetime of up to about 170 cycles. The case generator requires that the model's table never fills in any case, and an assertion in the merge unit stops any bench run in which the RTL's table fills. The credits_contract run holds the table to a stated 16 entries, one under that bound, while its east end keeps the contract and still drains the slice's credits. The generator checks the model's table for it, and a checker bound into the merge unit checks the RTL's. A filled table would also show as a missing record wherever the lost local result would have won the merge.
 
 Size
 ----
@@ -95,7 +95,7 @@ The chainer grows by roughly 2,000 cells an evaluator and its pairwise comparato
 
 At the 50,000-cell target, with about 7,000 scan flops at 0.36 um2 and the other cells at about 0.08 um2, the standard cells take about 6,000 um2, and a tenth more for the clock tree and repair makes 6,600 um2. The SRAMs take 7,022 um2 (four position RAMs of 16.72 x 84 um and four bucket RAMs of 8.36 x 42 um). At 54% utilization, counting cells and macros over the core, the core is (6,600 + 7,022) / 0.54, about 25,200 um2. A rectangle 1.5 times as tall as it is wide then has a width of sqrt(25,200 / 1.5), so the core is about 129 um by 194 um. The outline is set again from the measured cell area at RTL freeze.
 
-The RTL was frozen at commit a59331f, with ``WINDOW_DEPTH`` at 18 (the first synthesis gave 46,995 cells at 16, 48,281 at 17 and 51,528 at 18). Since then the merge unit has gained one assertion (its table never fills), which adds no logic. The measured figures of the frozen design set the outline. The floorplan script takes the synthesized cells, the growth of the scan swap and a growth of 7% for the tree, hold buffers and repair, which the first routed run measured, and adds the spare cells and the RAMs:
+The RTL was frozen at commit a59331f, with ``WINDOW_DEPTH`` at 18 (the first synthesis gave 46,995 cells at 16, 48,281 at 17 and 51,528 at 18). Since then the merge unit has gained one assertion (its table never fills), which adds no logic, and its tag search now takes the newest entry with the record's tag (release 1.4), which took synthesis from 50,588 to 50,952 cells at 900 MHz. The measured figures of the frozen design set the outline. The floorplan script takes the synthesized cells, the growth of the scan swap and a growth of 7% for the tree, hold buffers and repair, which the first routed run measured, and adds the spare cells and the RAMs:
 
 =============================================  ==============
 Figure (floorplan of run 10)                   Value
@@ -224,7 +224,7 @@ If a group still misses after these, the RTL may change at that path's cause, wi
 Metal-only changes
 ------------------
 
-A functional fix found after the base layers are made is built from the spare cells by changing metal and via masks only. Such a change may reconnect pins, use spare cells where they stand, and add, remove or reroute wires and vias. It never adds, moves, resizes or removes a cell (fill and taps included), and it keeps the pins, the pin order and the outline. Release 1.3 adds the flow that does this and two trial changes on the 900 MHz layout that show it working. The released design does not change, and the trial changes are not for the chip.
+A functional fix found after the base layers are made is built from the spare cells by changing metal and via masks only. Such a change may reconnect pins, use spare cells where they stand, and add, remove or reroute wires and vias. It never adds, moves, resizes or removes a cell (fill and taps included), and it keeps the pins, the pin order and the outline. The flow and two trial changes on the 900 MHz layout that show it working start from release 1.2's final layouts, which release 1.3 kept unchanged, and run at commit bfd730c (tag ``v1.3``). Release 1.4 has new layouts, so a change on it needs the start hashes and the slack table below renewed first. The trial changes are not for the chip.
 
 =====================================  ==================================================================
 Item                                   Where
@@ -272,7 +272,7 @@ A spare flop has only a QN output and no reset. A register with a synchronous re
 Slack a change may spend
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives each unit's worst setup slack at SS and worst hold slack at FF on the released layouts, over the unit's register endpoints, timed with the functional constraints on the extracted wires one corner at a time (they agree with sign-off within 1 ps). A change in a unit may spend its setup slack less 10 ps, which covers the flow's timing against sign-off's and the load that new wires add to neighbouring paths. Every path that it reroutes must keep 10 ps of hold at FF, the hold margin of the routed flow.
+The table gives each unit's worst setup slack at SS and worst hold slack at FF on release 1.2's layouts, over the unit's register endpoints, timed with the functional constraints on the extracted wires one corner at a time (they agree with sign-off within 1 ps). A change in a unit may spend its setup slack less 10 ps, which covers the flow's timing against sign-off's and the load that new wires add to neighbouring paths. Every path that it reroutes must keep 10 ps of hold at FF, the hold margin of the routed flow.
 
 =======================  ==============  =============  ==============  =============
 Unit                     900 MHz setup   900 MHz hold   1 GHz setup     1 GHz hold
@@ -327,11 +327,11 @@ window            Best predecessor at distances 1, 2, 3, ``WINDOW_DEPTH`` and ``
 reads             Reads of five and six events, reads without anchors, a start that closes an open read, level events outside reads
 queue             Queue drops, markers kept beside a drop, the sorter full and flushing
 params            Parameter writes while the previous read is in the sorter and between a read's start event and its first seed, disabling and enabling in mid-read
-merge             Both arrival orders, ties, records without an entry, a missing west record
+merge             Both arrival orders, ties, records without an entry, a missing west record, tags that return while an entry of an earlier read with the same tag waits for a record that never comes
 rowhead           Row head sending in order, credits returned 17 cycles after each record (D = 16, one cycle beyond the row's contract), a flush after drain and traffic after it
 reset             Two resets in mid-traffic, an event and a record in the first accepting cycle
 credits           Credits returned at random delays within the row's contract, in bursts, and now and then held for 40 to 100 cycles beyond it (the model's table peaks at 19 of 32 entries), at the row head and at an ordinary instance
-credits_contract  Every credit back within 16 cycles of its record while groups of west records drain the slice's credits at least 40 times, and the table within the bound of 16 entries above, at an ordinary instance
+credits_contract  Every credit back within 16 cycles of its record while groups of west records drain the slice's credits at least 40 times, and the table within a stated 16 entries, one under the bound above, at an ordinary instance
 ================  ==================================================================================
 
 The files are ``$readmemh`` text, one hexadecimal value a line, with the number of following lines on the first line (8 digits). Cycle 0 is the first accepting cycle after the bench's own initial reset.
