@@ -1,7 +1,7 @@
 The project's own checks
 ========================
 
-Sign-off judges function, logic, timing, layout and the decks. The checks below cover what it does not measure, and each was run once on a deliberately bad input, in a scratch copy, to see it fail. Twenty-five bad inputs are kept in ``tests/faults/`` (marked in the table). Sign-off's ``faults`` check plants twenty of them on every whole run of the 900 MHz grade and requires the check to pass without the fault and fail with it. The 1 GHz grade's configuration plants the thirteen that damage a built file again on the grade's own layout (those that patch the RTL or the bench are the same for both grades and stand in the 900 MHz configuration); its utilization fault grows the die by four steps (53.78%), since three steps leave the grade, with 200 um2 more cells, at 54.32%. The SPEF fault needs a finished sign-off report, so it was planted by hand. The metal-only change flow starts from release 1.2's final layouts, so its checks and their four kept faults ran at commit bfd730c (release 1.3): the start and spare faults under sign-off (run 18), the two change scripts that need a change's whole flow by hand. The others were run by hand once and are not kept.
+Sign-off judges function, logic, timing, layout and the decks. The checks below cover what it does not measure, and each was run once on a deliberately bad input, in a scratch copy, to see it fail. Twenty-five bad inputs are kept in ``tests/faults/`` (marked in the table). Sign-off's ``faults`` check plants twenty of them on every whole run of the 900 MHz grade and requires the check to pass without the fault and fail with it. The 1 GHz grade's configuration plants the thirteen that damage a built file again on the grade's own layout (those that patch the RTL or the bench are the same for both grades and stand in the 900 MHz configuration); its utilization fault grows the die by four steps (53.80%), since three steps leave the grade, with 238 um2 more cells, at 54.33% (run 19). The SPEF fault needs a finished sign-off report, so it was planted by hand. The metal-only change flow starts from release 1.2's final layouts, so its checks and their four kept faults ran at commit bfd730c (release 1.3): the start and spare faults under sign-off (run 18), the two change scripts that need a change's whole flow by hand. The others were run by hand once and are not kept.
 
 =============================================  ============================================  ====================================================================
 Check                                          Holds                                         Seen to fail on
@@ -32,7 +32,7 @@ Flow through placement                         no unmatched SDC query, no uncons
 Floorplan check (``make check-floorplan``)     outline within the die area goal,             ``ev_out_level[3]`` moved by 96 nm (kept), one SI pin disconnected, a
                                                utilization, SLVT share, RAMs, mirror pins,   utilization band of 55 to 60%, an SLVT limit of 4%, the run 6 outline
                                                layers, eight balanced chains, spare cells    (30,485 um2, 53.4%, no spares), an outline two 2.16 um steps taller
-                                                                                             (kept: over the goal) and three steps taller (kept: 53.66% on the final
+                                                                                             (kept: over the goal) and three steps taller (kept: 53.56% on the final
                                                                                              layout)
 Equivalence (``make equiv``, ``equiv-final``)  placed and final netlists equal to the RTL    a netlist with one inverter swapped for a buffer (kept, placed netlist)
 Clock report (``make clock-report``)           insertion 350 ps, skew 80 ps, port            the placed layout (no tree, kept), limits of 10 ps skew and 5 ps offset,

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line for each run that decided something, newest last; from run 12 on, runs marked 1 GHz are of the 1 GHz grade, timed against its 1000 ps clock. Runs 16 and 17 are trial metal-only changes on the 900 MHz layout, signed off under their own configurations. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the RAMs and the clock uncertainty; before the clock tree it is taken with ideal clocks and estimated wires. Each run has a short record beside this file. From run 3 on the figures are sign-off's, with extracted parasitics, over both modes and the SS, TT and FF corners, and the DRC count is the markers beyond those of a stock block. ``signoff.csv`` is written by sign-off itself (``signoff run --record``) and holds the figures that its record check compares later runs with.
+One line for each run that decided something, newest last; from run 12 on, runs marked 1 GHz are of the 1 GHz grade, timed against its 1000 ps clock. Runs 16 and 17 are trial metal-only changes on release 1.2's 900 MHz layout, signed off under their own configurations. Run 19 lays out both grades again after the merge unit's tag search was mended. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the RAMs and the clock uncertainty; before the clock tree it is taken with ideal clocks and estimated wires. Each run has a short record beside this file. From run 3 on the figures are sign-off's, with extracted parasitics, over both modes and the SS, TT and FF corners, and the DRC count is the markers beyond those of a stock block. ``signoff.csv`` is written by sign-off itself (``signoff run --record``) and holds the figures that its record check compares later runs with.
 
 ====  ==============================  =================  ========  =======  =========  ========  ===========  ==============================
 Run   Record                          Stage reached      WNS (ps)  TNS      Hold (ps)  Overflow  DRC count    Area
@@ -26,6 +26,8 @@ Run   Record                          Stage reached      WNS (ps)  TNS      Hold
 17    ``17_enable_stage.rst``         sign-off (change)  +75.7     0        +12.7      0         0            trial change, 2 spares, as run 11
 18    ``18_release_1.3.rst``          release, both      +75.7     0        +12.7      0         0            as run 15, both changes as runs
                                       grades, changes    +59.6     0        +12.7      0         0            16 and 17
+19    ``19_merge_newest_entry.rst``   sign-off, both     +61.9     0        +12.4      0         0            900 MHz: 59,987 cells, 9,329 um2, 55.2%
+                                      grades             +54.3     0        +12.8      0         0            1 GHz: 62,551 cells, 9,567 um2, 56.0%
 ====  ==============================  =================  ========  =======  =========  ========  ===========  ==============================
 
 The synthesis area is the synthesis report's own figure, which includes the eight RAMs. Placed areas count standard cells alone, and the percentage is sign-off's utilization (cells, taps and RAMs over the core).

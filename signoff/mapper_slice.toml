@@ -171,7 +171,7 @@ needs = ["build/mapper_slice/6_final.def"]
 name = "utilization_under_target"
 build = "python3 tests/faults/grow_die.py build/mapper_slice/6_final.def 3"
 command = "make -o build/mapper_slice/6_final.def check-floorplan FLOORPLAN_DEF=build/mapper_slice/6_final.def"
-says = "utilization  FAIL  53.66% of the core (final layout"
+says = "utilization  FAIL  53.56% of the core (final layout"
 needs = ["build/mapper_slice/6_final.def"]
 
 [[fault]]

@@ -158,7 +158,7 @@ needs = ["build/mapper_slice_1ghz/6_final.def"]
 name = "utilization_under_target"
 build = "python3 tests/faults/grow_die.py build/mapper_slice_1ghz/6_final.def 4"
 command = "make GRADE=1ghz -o build/mapper_slice_1ghz/6_final.def check-floorplan FLOORPLAN_DEF=build/mapper_slice_1ghz/6_final.def"
-says = "utilization  FAIL  53.78% of the core (final layout"
+says = "utilization  FAIL  53.80% of the core (final layout"
 needs = ["build/mapper_slice_1ghz/6_final.def"]
 
 [[fault]]
