@@ -24,7 +24,7 @@ File                           Contents
 
 The GDS is ``build/mapper_slice/6_final.gds``. Its SRAMs are black boxes, because the kit's fakeram macros have no layout.
 
-The SPEF is extracted from the final DEF by the open tool that sign-off runs, with the kit's rules and via resistances. The router's own extraction reads about 15% more capacitance and is not used here. ASAP7 has one set of extraction rules, so one SPEF serves all three corners. ``make check-spef`` shows that the hand-off netlist and SPEF give sign-off's figures: it times them flat in both modes at SS, TT and FF and compares the worst setup and hold slack with sign-off's report. On run 7 the SPEF held 60,624 nets and 68.39 pF, and on runs 7 and 10 all twelve figures agreed within 0.001 ps. The check runs after every ``make signoff``.
+The SPEF is extracted from the final DEF by the open tool that sign-off runs, with the kit's rules and via resistances. The router's own extraction reads about 9% more capacitance and is not used here. ASAP7 has one set of extraction rules, so one SPEF serves all three corners. ``make check-spef`` shows that the hand-off netlist and SPEF give sign-off's figures: it times them flat in both modes at SS, TT and FF and compares the worst setup and hold slack with sign-off's report. On run 19 the SPEF held 62,297 nets and 68.14 pF, and all twelve figures agreed within 0.001 ps at both grades. The check runs after every ``make signoff``.
 
 Shift mode needs care in a timer of the OpenSTA family. The kit's clock gate (``ICGx1``) has a ``when`` condition on its clock arcs, ``(ENA) + (!ENA * SE)``, and with ``scan_en`` held high by case analysis the timer passes no clock edge through the gate. The registers behind every gate then drop out of shift timing, and out of the mean arrival that the port budgets count from, which moved input paths by up to 7 ps on run 6. Sign-off and ``make check-spef`` read copies of the sequential Liberty without that condition, and the chip should do the same when it times shift flat.
 
@@ -46,28 +46,28 @@ The models carry setup and hold of each input to ``clk``, the delay from ``clk``
 Size
 ----
 
-The outline is 141.12 um wide and 211.68 um tall (29,872.3 um2), exactly 1.5 times as tall as wide, and the core fills it. The rows end 0.018 um short of the east edge, less than one site, and the rows on the north and south edges are left empty. The figures below are from ``make area-report`` on the final layout of run 10, in um2.
+The outline is 141.12 um wide and 211.68 um tall (29,872.3 um2), exactly 1.5 times as tall as wide, and the core fills it. The rows end 0.018 um short of the east edge, less than one site, and the rows on the north and south edges are left empty. The figures below are from ``make area-report`` on the final layout of run 19, in um2.
 
 ==================================  ========  =========
 Kind                                Cells     Area
 ==================================  ========  =========
-From synthesis (resized or not)     50,196    8,515.5
+From synthesis (resized or not)     50,259    8,542.4
 Spare cells                         432       54.6
-Port buffers                        235       17.8
-Setup and slew repair               4,162     283.3
-Hold repair                         4,942     383.3
-Clock tree                          674       105.6
-Standard cells, all                 60,641    9,360.0
+Port buffers                        231       17.1
+Setup and slew repair               4,292     291.8
+Hold repair                         4,092     313.5
+Clock tree                          681       109.4
+Standard cells, all                 59,987    9,328.9
 Taps                                4,652     135.7
 SRAMs                               8         7,022.4
 ==================================  ========  =========
 
-Standard cells, taps and SRAMs fill 55.3% of the core, and fill and decap cells take the rest of the rows. The specification's goal is a die of at most 30,148 um2, which is 54% of the cells, taps and SRAMs of the earlier run 4 layout. The Mapper slice design plan derives the outline (Size).
+Standard cells, taps and SRAMs fill 55.2% of the core, and fill and decap cells take the rest of the rows. The specification's goal is a die of at most 30,148 um2, which is 54% of the cells, taps and SRAMs of the earlier run 4 layout. The Mapper slice design plan derives the outline (Size).
 
 Spare cells
 ~~~~~~~~~~~
 
-The slice holds 432 spare cells for a metal-only ECO, in 36 groups of 12: a tie-low cell, two INVx2, two BUFx2, two NAND2x1, two NOR2x1, an AO22x1 and two SDFHx1 scan flops, all in the regular Vt. Eighteen groups lie on a 3 by 6 grid over the east logic, six on a 3 by 2 grid over the middle band, and six on a 2 by 3 grid over each channel between the position RAMs north and south of the band (see the layout picture). The kit has no mux cell, so an AO22 with an inverter serves as one. Every register lies within 30 um (along x plus y) of the centre of a group, and ``make area-report`` gives the furthest for each unit. On run 10 it was 27.0 um (``u_merge_unit``), and 26.0 um for the configuration decoder, whose nearest group in release 1.0 had been 78.9 um away.
+The slice holds 432 spare cells for a metal-only ECO, in 36 groups of 12: a tie-low cell, two INVx2, two BUFx2, two NAND2x1, two NOR2x1, an AO22x1 and two SDFHx1 scan flops, all in the regular Vt. Eighteen groups lie on a 3 by 6 grid over the east logic, six on a 3 by 2 grid over the middle band, and six on a 2 by 3 grid over each channel between the position RAMs north and south of the band (see the layout picture). The kit has no mux cell, so an AO22 with an inverter serves as one. Every register lies within 30 um (along x plus y) of the centre of a group, and ``make area-report`` gives the furthest for each unit. On run 19 it was 27.1 um (``u_merge_unit``), and 22.0 um for the configuration decoder, whose nearest group in release 1.0 had been 78.9 um away.
 
 Each cell is named ``spare_gNN_KIND_INDEX`` and every input of group NN is tied to the net ``spare_gNN_low``, so an ECO script finds the cells with ``get_cells spare_g*`` and the nearest group from their locations. An ECO disconnects the inputs it needs from the tie net and connects them to the nets it changes. The cells are placed fixed and marked do-not-touch, so no repair step has moved them. The spare flops hang on the clock tree (11,524 registers in all, 72 of them spare), their D, SI and SE inputs are tied low, and they are not on any scan chain, so a flop that a change uses is added to a chain by the change script (Metal-only changes below).
 
@@ -98,17 +98,17 @@ The slice's own static drop is held to 3% on each rail at sign-off, with 2 mW co
 Clock and reset
 ---------------
 
-``clk`` is the only clock. Clock insertion inside the slice is at most 350 ps, with at most 80 ps of skew over every register and SRAM clock pin, at SS with extracted parasitics. These limits let one chip-level tree balance all 64 instances. The table gives the insertion that the chip's tree must balance, from run 10: sign-off's mean arrival at the registers, and the ``min_clock_tree_path`` and ``max_clock_tree_path`` of each model for a rising edge at the ``clk`` pin with a 20 ps transition.
+``clk`` is the only clock. Clock insertion inside the slice is at most 350 ps, with at most 80 ps of skew over every register and SRAM clock pin, at SS with extracted parasitics. These limits let one chip-level tree balance all 64 instances. The table gives the insertion that the chip's tree must balance, from run 19: sign-off's mean arrival at the registers, and the ``min_clock_tree_path`` and ``max_clock_tree_path`` of each model for a rising edge at the ``clk`` pin with a 20 ps transition.
 
 ======  ====================  ===================  ===================
 Corner  Mean arrival (ps)     Model, earliest      Model, latest
 ======  ====================  ===================  ===================
-SS      277.7                 248.8                299.9
-TT      205.6                 187.5                224.4
-FF      164.6                 151.4                181.9
+SS      279.0                 259.1                295.1
+TT      206.2                 193.7                222.4
+FF      164.8                 155.3                180.1
 ======  ====================  ===================  ===================
 
-The skew at SS is 35.3 ps (sign-off), and the port registers arrive within 18.5 ps of the mean arrival. Release 1.0 had 267.2 ps of mean arrival at SS, so the chip's tree must be balanced again for release 1.1.
+The skew at SS is 24.4 ps (sign-off), and the port registers arrive within 11.7 ps of the mean arrival. Release 1.0 had 267.2 ps of mean arrival at SS, so the chip's tree must be balanced again for release 1.1.
 
 ``rst_n`` is synchronous and asserted low. It must be held low for at least two cycles, and the second cycle with ``rst_n`` high at the pin is the first in which the slice accepts an event or a record. The chip must reset a row as a whole, on one net released in one cycle, so that both ends of every merge link restart together with a credit counter of 4. Resetting one instance alone loses the records and credits held at its links.
 
@@ -129,37 +129,37 @@ Ports                                     Input      Output      Mode
 Every port                                4000       4000        scan shift
 ========================================  =========  ==========  ==================
 
-The merge link crosses the channel unregistered, so the chip must keep the wire between two instances within what remains of 722 ps after the neighbour's clock-to-output delay. Every budget assumes a ``BUFx4_ASAP7_75t_R`` driver and 5 fF of load, and hold counts from zero. In release 1.0 the worst setup path of the slice started at ``mg_out_credit`` (36.4 ps at SS). In release 1.1 the flow repairs setup to a margin, and every path, the port paths included, has at least 75.7 ps at SS against its budget, so the link wires must still not use more of the budget than stated.
+The merge link crosses the channel unregistered, so the chip must keep the wire between two instances within what remains of 722 ps after the neighbour's clock-to-output delay. Every budget assumes a ``BUFx4_ASAP7_75t_R`` driver and 5 fF of load, and hold counts from zero. In release 1.0 the worst setup path of the slice started at ``mg_out_credit`` (36.4 ps at SS). From release 1.1 on the flow repairs setup to a margin, and on run 19 every path, the port paths included, has at least 61.9 ps at SS against its budget, so the link wires must still not use more of the budget than stated.
 
 Port registers
 ~~~~~~~~~~~~~~
 
-The registers behind the link pins sit beside them. The floorplan fixes every register that an ``ev_*`` or ``mg_*`` port reaches through logic in the free sites nearest its pin before placement (214 registers for 212 ports, three of them the east credit counter behind ``mg_out_credit``), and placement only legalizes and resizes them. ``make clock-report`` measures where they end up. For each signal port it finds every register that an input reaches through combinational cells, or that reaches an output, and gives the Manhattan distance from the pin's centre to the furthest one's D or SI pin (inputs) or output pin (outputs), and the delay inside the slice at SS on its own extraction. An input's delay counts from its input delay to the register pin, so the driving cell's delay into our load is included. An output's delay counts from the register's clock pin to the port, without the clock latency. The report fails when a link port's register lies more than 10 um from its pin. ``build/mapper_slice/reports/6_final_clock_ports.txt`` lists every port. The table is from the final layout of run 10.
+The registers behind the link pins sit beside them. The floorplan fixes every register that an ``ev_*`` or ``mg_*`` port reaches through logic in the free sites nearest its pin before placement (214 registers for 212 ports, three of them the east credit counter behind ``mg_out_credit``), and placement only legalizes and resizes them. ``make clock-report`` measures where they end up. For each signal port it finds every register that an input reaches through combinational cells, or that reaches an output, and gives the Manhattan distance from the pin's centre to the furthest one's D or SI pin (inputs) or output pin (outputs), and the delay inside the slice at SS on its own extraction. An input's delay counts from its input delay to the register pin, so the driving cell's delay into our load is included. An output's delay counts from the register's clock pin to the port, without the clock latency. The report fails when a link port's register lies more than 10 um from its pin. ``build/mapper_slice/reports/6_final_clock_ports.txt`` lists every port. The table is from the final layout of run 19.
 
 =================  =====  ============================  ==============================  ===========
 Ports              Pins   Furthest register (um)        Worst delay (ps)                Inside (ps)
 =================  =====  ============================  ==============================  ===========
-Event inputs       40     1.1 (``ev_in_tag``)           188.2 (``ev_in_tag[0]``)        581
-Event outputs      40     0.9 (``ev_out_tag``)          177.9 (``ev_out_level[4]``)     581
-Merge inputs       66     4.1 (``mg_out_credit``)       202.7 (``mg_out_credit``)       359
-Merge outputs      66     1.7 (``mg_in_credit``)        178.1 (``mg_out_pos[26]``)      359
-``rst_n``          1      153.3                         230.2                           581
-``inst_id``        6      205.1 (``inst_id[5]``)        320.0 (``inst_id[5]``)          581
-``scan_in``        8      113.6                         188.8 (``scan_in[1]``)          581
-``scan_out``       8      128.6                         258.6 (``scan_out[1]``)         581
-``scan_en``        1      270.4 (every flop)            not timed                       581
+Event inputs       40     1.1 (``ev_in_level``)         202.0 (``ev_in_level[7]``)      581
+Event outputs      40     0.8 (``ev_out_tag``)          181.1 (``ev_out_level[1]``)     581
+Merge inputs       66     3.8 (``mg_out_credit``)       247.1 (``mg_out_credit``)       359
+Merge outputs      66     1.6 (``mg_in_credit``)        169.2 (``mg_out_score[8]``)     359
+``rst_n``          1      135.9                         215.0                           581
+``inst_id``        6      161.1 (``inst_id[5]``)        317.5 (``inst_id[5]``)          581
+``scan_in``        8      118.1                         210.9 (``scan_in[0]``)          581
+``scan_out``       8      136.1                         285.9 (``scan_out[2]``)         581
+``scan_en``        1      267.5 (every flop)            not timed                       581
 =================  =====  ============================  ==============================  ===========
 
 The merge inputs are the ``mg_in_*`` inputs and ``mg_out_credit``, and the merge outputs are the ``mg_out_*`` outputs and ``mg_in_credit``. The last column is the plan's budget inside the slice (1111 ps less the external delay and 30 ps of uncertainty). ``scan_en`` reaches every flop and 136 clock gates, and it is held at 0 in functional mode, so it has no timed path. ``clk`` and the supplies are not measured here. The south ports are listed only, because their registers sit with the logic they serve.
 
-An input register at its pin still needs 160 to 203 ps at SS. Hold counts from an external delay of zero at the mean clock arrival, which the early derate moves ahead of the register's late arrival, so hold repair puts delay on every input (three hold buffers behind ``ev_in_tag[0]``, ``mg_in_tag[2]`` and ``ev_in_valid``, after the port buffer and the reset AND gate). The outputs now leave in at most 178.1 ps, against 311.0 ps in release 1.0, where the registers lay up to 142.4 um from their pins.
+An input register at its pin still needs 170 to 247 ps at SS. Hold counts from an external delay of zero at the mean clock arrival, which the early derate moves ahead of the register's late arrival, so hold repair puts delay on every input (three or four hold buffers behind each ``ev_in_*`` and ``mg_in_*`` pin, after the port buffer and the reset AND gate). The outputs now leave in at most 181.1 ps, against 311.0 ps in release 1.0, where the registers lay up to 142.4 um from their pins.
 
 The merge budget rests on these delays. The 722 ps outside leaves 359 ps inside the slice at each end of the link, and the chip's wire between two instances gets what lies between. Each slice must therefore keep every merge input's delay plus its register's setup time, and every merge output's delay, within 359 ps, and its port registers' clock within 30 ps of the mean arrival that the budgets count from. The input delay counts from the late clock arrival at the register that stands for the mean, and a port register captures on its early arrival. Under the 5% derate these lie about 50 ps apart, which also comes out of the 359 ps.
 
 Hold margin
 ~~~~~~~~~~~
 
-Inside the slice the worst hold slack is 12.7 ps, at FF in both modes, on a scan connection between two flops of a chainer pair evaluator (``half_log_c[1]`` into ``match_c[7]``). Flat timing at the chip sees the slice's tree with the chip's clock transition and derates, and hold inside a block can come out a few ps worse there than alone. The 12.7 ps is the margin that the slice leaves for that (9.1 ps in release 1.0). At the ports, the models carry each input's hold requirement, and the closest model arc agrees with flat timing within 4.8 ps at SS, 3.4 at TT and 2.6 at FF.
+Inside the slice the worst hold slack is 12.4 ps, at FF in both modes, on a scan connection between two flops of the chainer's score store (``store[195]`` into ``store[162]``). Flat timing at the chip sees the slice's tree with the chip's clock transition and derates, and hold inside a block can come out a few ps worse there than alone. The 12.4 ps is the margin that the slice leaves for that (9.1 ps in release 1.0). At the ports, the models carry each input's hold requirement, and the closest model arc agrees with flat timing within 4.7 ps at SS, 3.2 at TT and 2.6 at FF.
 
 Link contract
 -------------
@@ -195,18 +195,18 @@ Functional clock                    1.111 ns                   1.000 ns
 Other pins outside (functional)     500 ps                     450 ps
 Inside the slice, each link end     581 (event), 359 (merge)   320 ps on both links
 Left for the channel and skew       see Port budgets           330 ps on both links
-Clock insertion, mean (SS)          277.7 ps                   283.8 ps
-Clock insertion, mean (TT, FF)      205.6, 164.6 ps            208.5, 165.6 ps
-Power on the workload (TT)          45.9 mW                    51.4 mW
-Leakage (TT)                        1.10 mW (2.4%)             1.13 mW (2.2%)
-SLVT share                          6.7%                       10.4%
+Clock insertion, mean (SS)          279.0 ps                   274.1 ps
+Clock insertion, mean (TT, FF)      206.2, 164.8 ps            203.4, 163.4 ps
+Power on the workload (TT)          46.3 mW                    51.6 mW
+Leakage (TT)                        1.11 mW (2.4%)             1.16 mW (2.3%)
+SLVT share                          8.4%                       14.2%
 ==================================  =========================  =========================
 
-The insertion figures are sign-off's mean arrival at the registers (run 11 and run 13). The grade's models give the insertion from the ``clk`` pin, without the port's driving cell, at their own corner in their first line: at SS 275.9 ps mean over all 11,532 clock pins (264.5 to 291.2), at TT 203.6 ps, at FF 162.2 ps (153.7 to 175.2). A chip that moves from one grade to the other balances its tree again to the new figures.
+The insertion figures are sign-off's mean arrival at the registers (run 19). The grade's models give the insertion from the ``clk`` pin, without the port's driving cell, at their own corner in their first line: at SS 266.9 ps mean over all 11,532 clock pins (255.8 to 281.8), at TT 198.8 ps, at FF 160.2 ps (151.1 to 174.6). A chip that moves from one grade to the other balances its tree again to the new figures.
 
-Both links cross the channel unregistered. At 1 GHz both the event and the merge port keep 650 ps outside, so each slice keeps 320 ps inside at each end, and the chip gets 1000 - 2 x 320 - 30 = 330 ps for the wire between two slices and its own skew between them, on the event link and the merge link alike. The grade's port paths take at most 202.3 ps inside (``ev_in_tag[0]``; ``mg_out_credit`` 201.3 ps, clock report of run 13), and sign-off's port budgets hold every one of them to 320 ps. At 900 MHz the event port's 500 ps each way leaves 581 ps inside at each end, which does not add up across the channel (581 + 581 + 30 > 1111); the 900 MHz slice's own event paths take under 200 ps, but only the 500 ps budget was signed off for it.
+Both links cross the channel unregistered. At 1 GHz both the event and the merge port keep 650 ps outside, so each slice keeps 320 ps inside at each end, and the chip gets 1000 - 2 x 320 - 30 = 330 ps for the wire between two slices and its own skew between them, on the event link and the merge link alike. The grade's port paths take at most 208.2 ps inside (``mg_in_valid``; ``mg_out_credit`` 199.8 ps, clock report of run 19), and sign-off's port budgets hold every one of them to 320 ps. At 900 MHz the event port's 500 ps each way leaves 581 ps inside at each end, which does not add up across the channel (581 + 581 + 30 > 1111); the 900 MHz slice's own event paths take at most 202.0 ps, but only the 500 ps budget was signed off for it.
 
-The grade draws more power: the clock is 11% faster and SLVT takes 10.4% of cells against 6.7%. For static drop each SRAM counts 2.22 mW at 1 GHz against 2 mW, and the grade's drop is 0.70% (4.9 mV) against 0.62%.
+The grade draws more power: the clock is 11% faster and SLVT takes 14.2% of cells against 8.4%. For static drop each SRAM counts 2.22 mW at 1 GHz against 2 mW, and the grade's drop is 0.71% (4.9 mV) against 0.63%.
 
 Metal-only changes
 ------------------
