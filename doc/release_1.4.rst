@@ -1,7 +1,7 @@
 Mapper slice release 1.4
 ========================
 
-Release 1.4 changes the merge unit's tag search, so both grades have new layouts and new views. A west record meets the newest table entry with its tag, counting from the oldest pointer. That entry alone gives the record its local result and decides whether the record waits, and the merge frees that entry and every older one. Two entries hold one tag only after the link contract was broken upstream (a read whose west record never came) and the tag returned with a later read before a newer merge or a flush freed the stale entry. Inside the link contract the slice behaves exactly as release 1.3. The ports, pins, outline, pin order and power grid are unchanged.
+Release 1.4 changes the merge unit's tag search, so both grades have new layouts and new views. A west record meets the newest table entry with its tag, counting from the oldest pointer. That entry alone gives the record its local result and decides whether the record waits, and the merge frees that entry and every older one. Two entries hold one tag only after the link contract was broken upstream (a read whose west record never came) and the tag returned with a later read before a newer merge or a flush freed the stale entry. Inside the link contract the slice behaves exactly as release 1.3. The release commit is 79ab1a3, tagged ``v1.4``. The ports, pins, outline, pin order and power grid are unchanged.
 
 What changed
 ------------
@@ -56,7 +56,7 @@ Static IR drop                 0.63%              0.71%
 Power on the workload (TT)     46.3 mW            51.6 mW
 =============================  =================  =================
 
-Both grades passed every sign-off check and all ten own checks in run 19. The release run is run 20.
+The release run (run 20) cloned the release commit into an empty folder and ran ``make signoff SIGNOFF_ARGS=--release`` and ``make signoff GRADE=1ghz SIGNOFF_ARGS=--release``: both SIGNOFF PASS with ``--release`` and nothing open, every figure equal to run 19's, final DEFs byte-equal, 20 of 20 and 13 of 13 planted faults caught, and all ten own checks passed on each grade.
 
 Estimates
 ---------

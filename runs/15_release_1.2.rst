@@ -10,14 +10,14 @@ The release commit 5896071 was cloned into an empty folder with an empty build f
 
 Each ``make signoff`` rebuilt its grade from synthesis to GDS, the hand-off views, all ten own checks and ``signoff run --release`` (sign-off version 1.6d). Both ended in SIGNOFF PASS with release true and nothing open or not run. The 900 MHz final DEF is byte-equal to release 1.1's (sha256 ``270c94ce...``), and the 1 GHz final DEF to run 13's (sha256 ``3bffd9a3...``). Each record check found all 15 figures equal to ``runs/signoff.csv`` (900 MHz: run 10; 1 GHz: run 14), and each grade's committed views equal the ones rebuilt (rebuilt 7 of 7).
 
-Sign-off's lock check is N/A in the clone, whose folder has no locked copy beside it ("there is no ../shared/lock"), so 31 checks passed in each run against 32 in run 11. In the project's own checkout at the release commit, ``signoff lock`` passed (8 locked files, 0 missing or changed; 0 pending rows) and ``signoff run --only lock`` passed 3 of 3 for each configuration.
+Sign-off's lock check is N/A in the clone, whose folder has no locked copy beside it, so 31 checks passed in each run against 32 in run 11. In the project's own checkout at the release commit, ``signoff lock`` passed (8 locked files, 0 missing or changed; 0 pending rows) and ``signoff run --only lock`` passed 3 of 3 for each configuration.
 
 900 MHz grade
 -------------
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked copy beside the clone, so nothing was compared)
     PASS  rebuilt      7 of 7 items passed, 2 s
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed, 110 s
@@ -59,7 +59,7 @@ Sign-off's lock check is N/A in the clone, whose folder has no locked copy besid
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked copy beside the clone, so nothing was compared)
     PASS  rebuilt      7 of 7 items passed, 1 s
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed, 94 s
