@@ -204,7 +204,7 @@ The plan's section on metal-only changes was reviewed against the requirements a
      - high
      - A separate metal-only flow (``flow/eco_change.tcl``, ``flow/eco_route.tcl``) with no repair, fill or placement command. Every other net is held as special wiring while the changed nets, cut back to the wires that still lead to their pins, are completed on M2 to M5. Do-not-touch is lifted only on the spares and tie nets that a change uses, and cells added, removed, moved and resized are checked to be zero before sign-off (``scripts/eco_def.py compare``).
      - Sign-off's frozen check (base layers and the unchanged layers) on each trial, runs 16 and 17
-   * - Once the first trial's spares are in a committed ledger, ``make signoff`` rebuilds that trial and finds its own spares taken. Each group has one AO22 and the next group lies beyond the 30 um reach, so the trial stops or builds a layout that differs from its record. Both grades place spares with the same names.
+   * - Once the first trial's spares are in a committed ledger, a rebuild of that trial finds its own spares taken. Each group has one AO22 and the next group lies beyond the 30 um reach, so the trial stops or builds a layout that differs from its record. Both grades place spares with the same names.
      - medium
      - One ledger per grade, of released changes in release order. A change reads only that ledger, and trial and planted changes never enter it, so both ledgers are empty at release 1.3.
      - Both trials rebuilt from a clean checkout in the release run (run 18)
