@@ -1,7 +1,7 @@
 The project's own checks
 ========================
 
-Sign-off judges function, logic, timing, layout and the decks. The checks below cover what it does not measure, and each was run once on a deliberately bad input, in a scratch copy, to see it fail. Twenty-five bad inputs are kept in ``tests/faults/`` (marked in the table). Sign-off's ``faults`` check plants twenty of them on every whole run of the 900 MHz grade and requires the check to pass without the fault and fail with it. The 1 GHz grade's configuration plants the thirteen that damage a built file again on the grade's own layout (those that patch the RTL or the bench are the same for both grades and stand in the 900 MHz configuration); its utilization fault grows the die by four steps (53.80%), since three steps leave the grade, with 238 um2 more cells, at 54.33% (run 19). The SPEF fault needs a finished sign-off report, so it was planted by hand. The metal-only change flow starts from release 1.2's final layouts, so its checks and their four kept faults ran at commit bfd730c (release 1.3): the start and spare faults under sign-off (run 18), the two change scripts that need a change's whole flow by hand. The others were run by hand once and are not kept.
+Sign-off judges function, logic, timing, layout and the decks. The checks below cover what it does not measure, and each was run once on a deliberately bad input, in a scratch copy, to see it fail. Twenty-six bad inputs are kept in ``tests/faults/`` (marked in the table). Sign-off's ``faults`` check plants twenty-one of them on every whole run of the 900 MHz grade and requires the check to pass without the fault and fail with it. The 1 GHz grade's configuration plants the thirteen that damage a built file again on the grade's own layout (those that patch the RTL or the bench are the same for both grades and stand in the 900 MHz configuration); its utilization fault grows the die by four steps (53.80%), since three steps leave the grade, with 238 um2 more cells, at 54.33% (run 19). The SPEF fault needs a finished sign-off report, so it was planted by hand. The metal-only change flow starts from release 1.2's final layouts, so its checks and their four kept faults ran at commit bfd730c (release 1.3): the start and spare faults under sign-off (run 18), the two change scripts that need a change's whole flow by hand. The others were run by hand once and are not kept.
 
 =============================================  ============================================  ====================================================================
 Check                                          Holds                                         Seen to fail on
@@ -10,7 +10,8 @@ Bench (``tb/``)                                event latency of exactly three cy
                                                every record, credits, reset rules            flipped score bit, a send without credit, an extra credit pulse,
                                                                                              event outputs left on in reset, and the first accepting cycle ignored;
                                                                                              an east end that returns one credit too many (credits run, kept), a
-                                                                                             tag search that ORs every entry with the record's tag (merge run, kept)
+                                                                                             tag search that ORs every entry with the record's tag (merge run, kept),
+                                                                                             a pair evaluator that counts a pair at equal positions (chain run, kept)
 Unit simulation (``make unit-log2``)           ``log2_gap`` equal to the model's log term    the threshold of coarse code 6 one bit too high (kept)
                                                over all 65,536 gaps
 Mutant proof (``make proof-window-reset``)     the chainer without its window reset equals   the inverted window reset (``make proof-window-reset-bad``, a real
@@ -25,8 +26,10 @@ Table checker (``tb/merge_table_bound.sv``)    the RTL's table within a case's s
                                                                                              which the make verdict fails for want of a peak
 Case generator (``model/make_cases.py``)       every listed case really occurs, and the      a west record sent 5 cycles after its read closed; for credits_contract,
                                                credits_contract case within its limits       delays up to 16, delays that never reach 16 cycles, a table bound of
-                                                                                             8, a minimum of 100 drains and a lag limit of 50 cycles
-Model tests (``model/test_model.py``)          fixed-point rules, hash, queue and sorter     the review example's expected score changed from 257 to 256
+                                                                                             8, a minimum of 100 drains and a lag limit of 50 cycles; a model that
+                                                                                             pairs at dy = 0 (the chain case's equal-position read)
+Model tests (``model/test_model.py``)          fixed-point rules, hash, queue and sorter     the review example's expected score changed from 257 to 256; a model
+                                                                                             that pairs at dy = 0 (two tests fail)
 Flow through placement                         no unmatched SDC query, no unconstrained      an SDC with ``ev_outt_*``, an SDC without the output delays of
                                                endpoint, legal RAMs, connected supplies      ``ev_out_*``, RAM channels of -6 um, a grid without the RAM straps
 Floorplan check (``make check-floorplan``)     outline within the die area goal,             ``ev_out_level[3]`` moved by 96 nm (kept), one SI pin disconnected, a

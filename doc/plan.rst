@@ -322,7 +322,7 @@ Run               Covers
 ================  ==================================================================================
 workload          One event every cycle, every seed exactly one hit, the slice as row head, 150 reads of 30 to 80 events
 config            Writes and lookups of every RAM, lane ranges and counts, quantizer at every threshold, targeting, broadcast, abandoned and reserved packets, a read of 65,600 events
-chain             g = 0, 1, 2 and large, a gap cost above min(dx, dy, w), saturation at 0 and 0xFFFF, both gap signs, a reverse-strand read
+chain             g = 0, 1, 2 and large, a gap cost above min(dx, dy, w), saturation at 0 and 0xFFFF, both gap signs, a reverse-strand read, two anchors at one reference position (dy = 0)
 window            Best predecessor at distances 1, 2, 3, ``WINDOW_DEPTH`` and ``WINDOW_DEPTH`` + 1, reads that would pair across a boundary, a full wrap of the read order
 reads             Reads of five and six events, reads without anchors, a start that closes an open read, level events outside reads
 queue             Queue drops, markers kept beside a drop, the sorter full and flushing

@@ -522,6 +522,25 @@ class CostAt(model.Slice):
             model.pair_term = original
 
 
+class LevelPairs(model.Slice):
+    """Pairs count at dy = 0 as well, as if the reference had to be ahead by 0 or more."""
+
+    def chain(self, cycle, item):
+        original = model.pair_term
+
+        def level(older, newer, params):
+            dx = newer[2] - older[2]
+            if newer[1] == older[1] and newer[0] == older[0] and 0 < dx <= params.band:
+                return min(8 * dx, 0, params.weight) - model.gap_cost(dx, params.coef)
+            return original(older, newer, params)
+
+        model.pair_term = level
+        try:
+            super().chain(cycle, item)
+        finally:
+            model.pair_term = original
+
+
 def stale_at(entry, ahead):
     return type("StaleEntry", (StaleScores,), {"entries": (entry,), "aheads": (ahead,)})
 
@@ -1004,6 +1023,15 @@ def make_chain(window):
     reach_plan = add_reach_sweep(case, scripts, window)
     scripts.settle()
 
+    # two anchors at one reference position, two query events apart (dy = 0, g = 2):
+    # the pair must not count. A chain on the diagonal two above climbs to the first
+    # (score 236); the third anchor lies within the band of the second alone, so it
+    # would take that chain only through the pair at dy = 0 (score 276, not 108).
+    case.params(weight=64, coef=0, max_dist=0xFFFF, band=2)
+    level = base[12]
+    level_read = case.read(44, {5: [(0, level + 7)], 13: [(0, level + 15)], 21: [(0, level + 23)],
+                                29: [(0, level + 29)], 31: [(0, level + 29)], 39: [(0, level + 35)]})
+
     case.build()
     result, trace = traced(case)
     check_common(case, result)
@@ -1016,6 +1044,12 @@ def make_chain(window):
     require(local[review.tag].score == 377, f"chain: review read scored {local[review.tag].score}")
     require(local[saturating.tag].score == 0xFFFF, "chain: no saturation at 0xFFFF")
     require(local[floor.tag].score == 8, "chain: floor read")
+    require((local[level_read.tag].score, local[level_read.tag].pos) == (236, level + 29),
+            f"chain: equal-position read gave {local[level_read.tag]}")
+    leveled = case.run(slice_class=LevelPairs)
+    require((leveled.local[level_read.tag].score, leveled.local[level_read.tag].pos) == (276, level + 35),
+            f"chain: a pair at dy = 0 gives {leveled.local[level_read.tag]} on the equal-position read")
+    require(leveled.records != result.records, "chain: a pair at dy = 0 not observable")
     for name in ("best_gap_0", "best_gap_1", "best_gap_2", "best_gap_3", "negative_pair_chosen",
                  "sat_high_chosen", "sat_low", "chain_dx_above_dy", "chain_dx_below_dy", "chain_reverse"):
         require(result.stats[name] > 0, f"chain: {name} never happened")

@@ -46,6 +46,26 @@ def test_review_example_in_chainer():
     assert chainer.end(7).score == 377
 
 
+def test_pair_needs_reference_ahead():
+    # equal positions never pair (0 < dy), nor equal query indices (0 < dx)
+    params = ChainParams(weight=64, coef=0, max_dist=0xFFFF, band=0xFFFF)
+    assert model.pair_term((0, 1029, 29), (0, 1029, 31), params) is None
+    assert model.pair_term((0, 1029, 29), (0, 1031, 29), params) is None
+    assert model.pair_term((0, 1029, 29), (0, 1030, 31), params) == 8 - 0
+
+
+def test_equal_positions_in_chainer():
+    # the chain case's equal-position read: the third anchor takes the chain
+    # only through a pair at dy = 0, which does not count
+    chainer = model.Chainer(18, collections.Counter())
+    chainer.start(ChainParams(weight=64, coef=0, max_dist=0xFFFF, band=2))
+    for qidx, pos in ((5, 7), (13, 15), (21, 23), (29, 29), (31, 29), (39, 35)):
+        chainer.anchor(anchor(0, 0, 1000 + pos, qidx))
+    assert [score for _, score in chainer.window] == [108, 64, 236, 192, 128, 64]
+    best = chainer.end(7)
+    assert (best.score, best.pos) == (236, 1029)
+
+
 def test_log2_powers_of_two():
     for p in range(16):
         assert model.log2_fixed(1 << p) == 256 * p

@@ -211,3 +211,9 @@ name = "merge_tag_search_or"
 patch = "tests/faults/merge_tag_search_or.patch"
 command = "make bench-run TEST=merge"
 says = "record 11 of segment 0: expected tag 1440b score 0080 strand 0 pos 045000d, seen tag 1440b score 00b0"
+
+[[fault]]
+name = "reference_level_pair"
+patch = "tests/faults/reference_level_pair.patch"
+command = "make bench-run TEST=chain"
+says = "record 696 of segment 0: expected tag 132b8 score 00ec strand 0 pos 00d002d, seen tag 132b8 score 0114"
