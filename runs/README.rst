@@ -30,6 +30,8 @@ Run   Record                          Stage reached      WNS (ps)  TNS      Hold
                                       grades             +54.3     0        +12.8      0         0            1 GHz: 62,551 cells, 9,567 um2, 56.0%
 20    ``20_release_1.4.rst``          release, both      +61.9     0        +12.4      0         0            as run 19
                                       grades             +54.3     0        +12.8      0         0
+21    ``21_equal_positions.rst``      sign-off, both     +61.9     0        +12.4      0         0            as run 19; the chain run's
+                                      grades             +54.3     0        +12.8      0         0            equal-position read
 ====  ==============================  =================  ========  =======  =========  ========  ===========  ==============================
 
 The synthesis area is the synthesis report's own figure, which includes the eight RAMs. Placed areas count standard cells alone, and the percentage is sign-off's utilization (cells, taps and RAMs over the core).
